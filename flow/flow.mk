@@ -12,6 +12,10 @@ TOP_FLOW := $(FLOW_COMMON) flow/adapt_top/setup.tcl $(TOP_SDC_FILES)
 # Pictures come from the open GUI, which reads the DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl
 
+# A stage's DEF, netlist and SPEF come with its database. Their rules carry an
+# empty recipe, so that make looks at their dates again once the stage has run,
+# and rebuilds what reads them in the same call.
+
 # Run a stage script, keep its log and show the tail on failure
 run_stage = $(LAYOUT) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
@@ -56,6 +60,7 @@ $(LANE_LAYOUT)/place.odb: $(LANE_LAYOUT)/place.sha $(LANE_LAYOUT)/pdn.odb
 	DEF=$(@D)/place.def PNG=$(@D)/place.png PICTURE_WIDTH=600 $(PICTURE) > $(@D)/place_picture.log 2>&1
 
 $(LANE_LAYOUT)/place.def $(LANE_LAYOUT)/place.v: $(LANE_LAYOUT)/place.odb
+	@:
 
 # Clock tree, with repair and detailed placement behind it
 $(LANE_LAYOUT)/clock.sha: FORCE
@@ -80,6 +85,7 @@ $(LANE_LAYOUT)/final.odb: $(LANE_LAYOUT)/final.sha $(LANE_LAYOUT)/route.odb
 	$(call run_stage,flow/adapt_lane/finish.tcl,$(@D)/finish.log)
 
 $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/final.v: $(LANE_LAYOUT)/final.odb
+	@:
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -115,6 +121,7 @@ $(LANE_VIEWS)/adapt_lane.lef: $(LANE_VIEWS)/views.sha $(LANE_LAYOUT)/final.odb
 	done
 
 $(LANE_VIEWS)/adapt_lane_ss.lib $(LANE_VIEWS)/adapt_lane_ff.lib $(LANE_VIEWS)/adapt_lane_tt.lib: $(LANE_VIEWS)/adapt_lane.lef
+	@:
 
 # Top grid-only drop analysis
 $(TOP_LAYOUT)/ir_grid.sha: FORCE
@@ -151,6 +158,7 @@ $(TOP_LAYOUT)/place.odb: $(TOP_LAYOUT)/place.sha $(TOP_LAYOUT)/pdn.odb
 	DEF=$(@D)/place.def PNG=$(@D)/place.png PICTURE_WIDTH=300 $(TOP_PICTURE) > $(@D)/place_picture.log 2>&1
 
 $(TOP_LAYOUT)/place.def $(TOP_LAYOUT)/place.v: $(TOP_LAYOUT)/place.odb
+	@:
 
 # Floorplan and scan targets of the placed lane. The second run takes a copy
 # with one macro turned and one sample pin moved east, and must fail.
@@ -210,6 +218,7 @@ $(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/final.sha $(TOP_LAYOUT)/route.odb
 	$(call run_stage,flow/adapt_top/finish.tcl,$(@D)/finish.log)
 
 $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef: $(TOP_LAYOUT)/final.odb
+	@:
 
 # GDS of the top with the platform's cells and the routed lane's own GDS. The
 # register-file macros have no layout, so their cells stay empty.

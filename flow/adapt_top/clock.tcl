@@ -34,12 +34,13 @@ proc centre {box} {
 }
 
 # A clock buffer at (x, y) um driving the given pins, fed from the net that
-# the first of them was on
+# the first of them was on. Its output net takes another name than the
+# buffer, since a netlist can't hold both under one name.
 proc clock_buffer {name master x y loads} {
     global block
     set input [[lindex $loads 0] getNet]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
@@ -85,7 +86,7 @@ puts "core_clk sinks: [dict size $lane_pins] lanes, [llength $gates] gates, [lle
 # below its driver, except at the last. There the pair's driver sits beside
 # the southern lane's leaf and the northern leaf is one lane pitch away, which
 # the delay chains in front of the leaves make up for.
-set channel 8.64
+set channel [expr {([[[$block findInst u_lane0] getBBox] yMin] - [[[$block findInst u_lane1] getBBox] yMax]) / double($dbu)}]
 foreach lane {0 1 2 3 4 5 6 7} {
     lassign [centre [[dict get $lane_pins u_lane$lane] getBBox]] pin_x pin_y
     dict set pin_height $lane $pin_y
@@ -155,7 +156,7 @@ proc build_chain {name stages} {
         if {$stage == $stages} {
             set net $output
         } else {
-            set net [odb::dbNet_create $block $inst_name]
+            set net [odb::dbNet_create $block ${inst_name}_out]
             $net setSigType CLOCK
         }
         [$inst findITerm A] connect $input

@@ -84,4 +84,100 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
+# North pins clear of the grid
+# The pins were placed before the grid, and some stood on an M5 or M7 strap or
+# beside a strap's via stack at the die's north edge, where the router could
+# not reach them without a short. Each such pin moves along the edge, a track
+# at a time, to the nearest place that keeps 0.2 um from every supply shape and
+# a free track from every other pin of its layer in the top 1.2 um of the die.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set band [expr {[$die yMax] - round(1.2 * $dbu)}]
+set clearance [expr {round(0.2 * $dbu)}]
+set obstacles [dict create]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox yMax] < $band} {
+                continue
+            }
+            if {[$sbox isVia]} {
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$sbox getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                dict lappend obstacles $layer [list [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+}
+set north_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box yMax] == [$die yMax]} {
+                lappend north_pins [list $bterm [[$box getTechLayer] getName] [$box xMin] [$box xMax] [$box yMin]]
+            }
+        }
+    }
+}
+set taken [dict create]
+proc pin_free {layer x1 x2 taken_only} {
+    global obstacles taken clearance
+    set pitch [[[[ord::get_db] getTech] findLayer $layer] getPitchX]
+    if {!$taken_only && [dict exists $obstacles $layer]} {
+        foreach span [dict get $obstacles $layer] {
+            lassign $span low high
+            if {$x2 + $clearance > $low && $x1 - $clearance < $high} {
+                return 0
+            }
+        }
+    }
+    if {[dict exists $taken $layer]} {
+        foreach span [dict get $taken $layer] {
+            lassign $span low high
+            if {$x2 + $pitch > $low && $x1 - $pitch < $high} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+set moved 0
+set farthest 0
+foreach pin $north_pins {
+    lassign $pin bterm layer x1 x2 y1
+    set pitch [[[[ord::get_db] getTech] findLayer $layer] getPitchX]
+    set shift ""
+    for {set step 0} {$step < 400} {incr step} {
+        set offset [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $pitch}]
+        if {$x1 + $offset < [$die xMin] + 2 * $pitch || $x2 + $offset > [$die xMax] - 2 * $pitch} {
+            continue
+        }
+        if {[pin_free $layer [expr {$x1 + $offset}] [expr {$x2 + $offset}] 0]} {
+            set shift $offset
+            break
+        }
+    }
+    if {$shift eq ""} {
+        error "no place clear of the grid for [$bterm getName]"
+    }
+    dict lappend taken $layer [list [expr {$x1 + $shift}] [expr {$x2 + $shift}]]
+    if {$shift != 0} {
+        place_pin -pin_name [$bterm getName] -layer $layer \
+            -location [list [expr {($x1 + $x2 + 2 * $shift) / 2.0 / $dbu}] [expr {[$die yMax] / double($dbu)}]] \
+            -pin_size [list [expr {($x2 - $x1) / double($dbu)}] [expr {([$die yMax] - $y1) / double($dbu)}]]
+        incr moved
+        set farthest [expr {max($farthest, abs($shift))}]
+    }
+}
+puts [format "North pins moved clear of the grid: %d of %d, the farthest by %.3f um" $moved [llength $north_pins] \
+    [expr {$farthest / double($dbu)}]]
+
 save_stage $out pdn

@@ -67,44 +67,94 @@ foreach inst [$block getInsts] {
 }
 puts "Margin region members: $members"
 
-# Statistics regions
-# Each lane's statistics block is held in the upper half of the channel just
-# above its lane, and lane 0's in the strip at the same height. Left free, they
-# followed their AXI read paths north and filled the channels above lanes 1 to
-# 5, where detailed routing then stalled over lane 2's north pins. Global
-# placement keeps every other cell out of a region, so the lower half of each
-# channel, over the lane's north pins, stays open for them. The control blocks
-# are left free, because held in the strip their buses to the lanes' north
-# pins overflowed global routing over the west ends of lanes 0 and 1.
+# Pin keep-outs
+# The lowest rows of each channel over the lane's north signal pins carry no
+# cells. Detailed routing stalled there twice, in rows that statistics logic,
+# the table access unit or repair buffers had filled to 76 to 84%: every wire
+# to those pins drops from M7 to M5 and fans out on M4 and M6 in that spot,
+# and the cells' own pins crowd M2 and M3 under it. A hard placement blockage
+# keeps legalization out too, so repair and hold buffers stay clear as well.
+set keepout_height 2.16
+set keepouts 0
+set row_height [expr {round(0.27 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set lane_box [$inst getBBox]
+    set west ""
+    set east ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {[$box yMax] < [$lane_box yMax]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "core_clk"} {
+            continue
+        }
+        set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
+        set east [expr {$east eq "" ? [$box xMax] : max($east, [$box xMax])}]
+    }
+    if {$west eq ""} {
+        error "[$inst getName] has no north signal pins"
+    }
+    set x1 [expr {max([$die xMin], $west - round(2.0 * $dbu))}]
+    set x2 [expr {min([$die xMax], $east + round(2.0 * $dbu))}]
+    set y1 [$lane_box yMax]
+    set y2 [expr {$y1 + round($keepout_height * $dbu)}]
+    # The blockage is cut round the taps and end caps standing there, which
+    # no placement blockage may cover.
+    set fixed {}
+    foreach other [$block getInsts] {
+        set box [$other getBBox]
+        if {![[$other getMaster] isBlock] && [$other isFixed] && [$box xMax] > $x1 && [$box xMin] < $x2
+            && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    for {set row $y1} {$row < $y2} {incr row $row_height} {
+        set spans [list [list $x1 $x2]]
+        foreach box $fixed {
+            lassign $box fx1 fy1 fx2 fy2
+            if {$fy2 <= $row || $fy1 >= $row + $row_height} {
+                continue
+            }
+            set cut {}
+            foreach span $spans {
+                lassign $span low high
+                if {$fx2 <= $low || $fx1 >= $high} {
+                    lappend cut $span
+                    continue
+                }
+                if {$fx1 > $low} {
+                    lappend cut [list $low $fx1]
+                }
+                if {$fx2 < $high} {
+                    lappend cut [list $fx2 $high]
+                }
+            }
+            set spans $cut
+        }
+        foreach span $spans {
+            odb::dbBlockage_create $block [lindex $span 0] $row [lindex $span 1] [expr {$row + $row_height}]
+        }
+    }
+    puts [format "Pin keep-out over %s: (%.3f, %.3f) to (%.3f, %.3f) um" [$inst getName] \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+    incr keepouts
+}
+puts "Pin keep-outs: $keepouts"
+
+# The statistics blocks, the register file and the control blocks are left
+# free. Held in regions of their own, in the channels or the strip, they
+# lengthened the AXI read and BIST status paths by up to 290 ps (see the top's
+# routing record).
 set lanes {}
 for {set lane 0} {$lane < 8} {incr lane} {
     lappend lanes [[$block findInst u_lane$lane] getBBox]
-}
-set open_height [expr {round(4.32 * $dbu)}]
-set regions {}
-for {set lane 0} {$lane < 8} {incr lane} {
-    set low [expr {[[lindex $lanes $lane] yMax] + $open_height}]
-    set high [expr {$lane == 0 ? $low + $open_height : [[lindex $lanes [expr {$lane - 1}]] yMin]}]
-    lappend regions lane_statistics$lane [list $margin_west $low $margin_east $high] [list u_lane_statistics$lane]
-}
-
-foreach {name box prefixes} $regions {
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}$box
-    set group [odb::dbGroup_create $region $name]
-    set members 0
-    foreach inst [$block getInsts] {
-        set instance_name [$inst getName]
-        foreach prefix $prefixes {
-            if {[string match $prefix.* $instance_name] || [string match $prefix/* $instance_name]} {
-                $group addInst $inst
-                incr members
-                break
-            }
-        }
-    }
-    puts "Region $name members: $members"
 }
 
 # Global placement
@@ -318,7 +368,7 @@ report_checks -path_delay max -corner ss -digits 3 -group_path_count 3 -format e
 # Use of the top's own rows by region: the strip under the north edge, the
 # channels between lanes and the margins beside them
 set lane_height 51.84
-set channel 8.64
+set channel [expr {([[[$block findInst u_lane0] getBBox] yMin] - [[[$block findInst u_lane1] getBBox] yMax]) / double($dbu)}]
 set die [$block getDieArea]
 set strip_low [expr {(8 * $lane_height + 7 * $channel) * $dbu}]
 set regions {strip channels margins}

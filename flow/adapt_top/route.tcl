@@ -67,6 +67,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 >> $reports/route_global_summary.rpt
 report_worst_slack -min -digits 3 >> $reports/route_global_summary.rpt
 report_tns -digits 3 >> $reports/route_global_summary.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 -corner ss > $reports/route_global_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 -corner ff > $reports/route_global_hold.rpt
 save_stage $out global_route
 
 # Detailed routing starts only with timing nearly met on these wires, since
@@ -93,12 +96,29 @@ global_connect
 check_placement -verbose
 
 # Detailed route
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-    set file [open $reports/route_drc.rpt]
-    set violations [regexp -all {violation type:} [read $file]]
+# The router ends a call on its own once its count stops falling, and a
+# further call goes on from the wires it left. Calls are repeated while each
+# one still lowers the count, up to four.
+proc violation_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all {violation type:} [read $file]]
     close $file
+    return $count
+}
+set violations ""
+for {set call 1} {$call <= 4} {incr call} {
+    file delete $reports/route_drc.rpt
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
+    set count [violation_count $reports/route_drc.rpt]
+    puts "Detailed route call $call: $count violations"
+    if {$count == 0 || ($violations ne "" && $count >= $violations)} {
+        set violations $count
+        break
+    }
+    set violations $count
 }
 if {$violations} {
     save_stage $out route_unclean
