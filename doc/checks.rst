@@ -101,8 +101,9 @@ Clock skew
 ----------
 
 ``skew.tcl`` runs in ``openroad`` and measures each register's clock
-arrival at SS and FF, midway between early and late, as the layout's arrival
-report does. Skew is the spread between the earliest and the latest register
+arrival at one corner, midway between early and late, as the layout's arrival
+report does. ``make skew`` runs it at SS and at FF, one session each, for
+the lane and for the hierarchy. Skew is the spread between the earliest and the latest register
 of a clock. Macros are not registers here, because their early clock is
 intended, and their offset from the register mean is printed beside it. Clock
 gates and the test clock (``tck``, asynchronous to the core) are left out.
@@ -124,15 +125,19 @@ Flat timing
 ``flat_timing.tcl`` links the routed top with the routed lane netlist, reads
 the top's SPEF and the lane's SPEF on every instance, and reads the top's
 ``func`` constraints with propagated clocks. It reports the worst slack and
-the total negative slack for setup and hold at SS and at FF, and writes the
-worst paths to ``build/checks/flat-timing``. Each level's views come from its
-sign-off run (``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef``)
-when they exist, else from the layout's ``final.v`` and ``final.spef``. It
-fails with "no routed top" until the top has both. ASAP7 has one set of
-extraction rules, so the SS and FF files are the same and each is read once
-for both corners. The timer replaces, rather than adds to, the parasitics of
-earlier instances when a file is read for one corner only, so the script
-refuses corner files that differ.
+the total negative slack for setup and hold at one corner, and writes the
+worst paths to ``build/checks/flat-timing``. ``make flat-timing`` runs it at
+SS and at FF. Each level's views come from its sign-off run
+(``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef``) when they
+exist, else from the layout's ``final.v`` and ``final.spef``. It fails with
+"no routed top" until the top has both.
+
+Both timing scripts load one corner a session. With SS and FF loaded
+together, the timer gave ``cfg_clk`` the slow corner's latency up to its
+clock gates at FF too, and the other way round, so that the first flat run
+of the routed top read -145 ps of setup at SS and -260 ps of hold at FF on
+paths from ``core_clk`` into ``cfg_clk``, which sign-off, one corner at a
+time, met.
 
 Sign-off times the top on the lane's Liberty views, which leaves out the
 paths inside the lanes and the clock arrival at their registers. This run

@@ -23,11 +23,19 @@ check_timer = ( mkdir -p $(dir $(2)); $(CHECK_ENV) $(4) CHECK_OUT=$(dir $(2)) $(
 CHECK_LEVELS = adapt_lane=$(CHECK_LAYOUT)/adapt_lane adapt_top=$(CHECK_LAYOUT)/adapt_top
 check_count = python3 $(CHECKS)/count.py $(CHECK_LEVELS)
 check_slvt = python3 $(CHECKS)/slvt.py $(CHECK_LEVELS)
+# Timing checks run one corner a session (see flat_design.tcl).
 check_skew = ( status=0; \
-    $(call check_timer,$(CHECKS)/skew.tcl,$(CHECK_OUT)/skew/lane.log,skew adapt_lane,SKEW_SCOPE=lane) || status=1; \
-    $(call check_timer,$(CHECKS)/skew.tcl,$(CHECK_OUT)/skew/hierarchy.log,skew hierarchy,SKEW_SCOPE=hierarchy) \
-    || status=1; exit $$status )
-check_flat_timing = $(call check_timer,$(CHECKS)/flat_timing.tcl,$(CHECK_OUT)/flat-timing/timing.log,flat-timing,)
+    for corner in ss ff; do \
+        $(call check_timer,$(CHECKS)/skew.tcl,$(CHECK_OUT)/skew/lane_$$corner.log,skew adapt_lane $$corner, \
+            SKEW_SCOPE=lane CHECK_CORNER=$$corner) || status=1; \
+        $(call check_timer,$(CHECKS)/skew.tcl,$(CHECK_OUT)/skew/hierarchy_$$corner.log,skew hierarchy $$corner, \
+            SKEW_SCOPE=hierarchy CHECK_CORNER=$$corner) || status=1; \
+    done; exit $$status )
+check_flat_timing = ( status=0; \
+    for corner in ss ff; do \
+        $(call check_timer,$(CHECKS)/flat_timing.tcl,$(CHECK_OUT)/flat-timing/timing_$$corner.log,flat-timing $$corner, \
+            CHECK_CORNER=$$corner) || status=1; \
+    done; exit $$status )
 check_ir_clock = python3 $(CHECKS)/ir_clock.py --layout $(CHECK_LAYOUT) --lane-ir $(CHECK_SIGNOFF)/adapt_lane/ir --top-ir $(CHECK_SIGNOFF)/adapt_top/ir
 # Verilator turns the top with its eight lanes into 640 MB of C++, about an
 # hour to compile on three threads, so the top's chains run in the simulator.
@@ -79,9 +87,9 @@ expect_failure = if $(1) > $(BAD)/$(2).log 2>&1; then cat $(BAD)/$(2).log; \
 # The lane's routed views with one leaf clock net 200 times slower, and with
 # SE and D swapped on one scan flop
 bad_skew = $(call check_timer,$(CHECKS)/skew.tcl,$(BAD)/skew/lane.log,skew adapt_lane, \
-    SKEW_SCOPE=lane LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
+    SKEW_SCOPE=lane CHECK_CORNER=ss LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
 bad_flat_timing = $(call check_timer,$(CHECKS)/flat_timing.tcl,$(BAD)/flat-timing/timing.log,flat-timing, \
-    LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
+    CHECK_CORNER=ss LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
 bad_ir_clock = python3 $(CHECKS)/ir_clock.py --lane-ir $(CHECK_CASES)/ir_r5/lane --top-ir $(CHECK_CASES)/ir_r5/top \
     --lane-def $(CHECK_CASES)/ir_r5/lane.def --top-def $(CHECK_CASES)/ir_r5/top.def
 bad_scan_shift = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/scan/adapt_lane.v \

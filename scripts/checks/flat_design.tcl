@@ -1,9 +1,20 @@
 # Flat timing session: libraries, the levels' netlists and parasitics
 
+# One corner a session. With several loaded, a generated clock takes the slow
+# corner's latency up to its clock gate at the fast corner too, which put
+# cfg_clk 200 ps late at FF across the hierarchy.
+proc check_corner {} {
+    set corner [string tolower [env_or CHECK_CORNER ss]]
+    if {$corner ni {ss ff}} {
+        fail "CHECK_CORNER is $corner, not ss or ff"
+    }
+    return $corner
+}
+
 proc read_libraries {} {
     uplevel #0 {
         source flow/common/lef.tcl
-        set corners {ss ff}
+        set corners [list [check_corner]]
         source flow/common/liberty.tcl
     }
 }
@@ -64,24 +75,13 @@ proc placed_netlist {level} {
     return {}
 }
 
-# ASAP7 has one set of extraction rules, so the corners' SPEF files are the
-# same and are read once for all corners. A read with -corner and -path
-# replaces the corner's earlier instances instead of adding to them, so
-# files that differ by corner are refused on an instance.
+# Parasitics of the session's corner, on the top or under one lane instance
 proc read_parasitics {files {path ""}} {
-    set ss [dict get $files ss]
-    set ff [dict get $files ff]
-    if {$ss eq $ff || ![catch {exec cmp -s $ss $ff}]} {
-        if {$path eq ""} {
-            read_spef $ss
-        } else {
-            read_spef -path $path $ss
-        }
-    } elseif {$path eq ""} {
-        read_spef -corner ss $ss
-        read_spef -corner ff $ff
+    set spef [dict get $files [check_corner]]
+    if {$path eq ""} {
+        read_spef $spef
     } else {
-        fail "$ss and $ff differ, and one session cannot hold both on the instance $path"
+        read_spef -path $path $spef
     }
 }
 

@@ -52,22 +52,23 @@ proc total_negative {corner side} {
     list $total $count
 }
 
+set corner [check_corner]
 set passed 1
 set words {}
-foreach corner {ss ff} {
-    foreach {side name} {max setup min hold} {
-        set worst [worst_slack $corner $side]
-        lassign [total_negative $corner $side] total count
-        if {$worst < 0} {
-            set passed 0
-        }
-        lappend words [format "%s %s WNS %.1f ps TNS %.1f ps (%d endpoints)" [string toupper $corner] $name $worst $total $count]
+foreach {side name} {max setup min hold} {
+    set worst [worst_slack $corner $side]
+    lassign [total_negative $corner $side] total count
+    if {$worst < 0} {
+        set passed 0
     }
+    lappend words [format "%s WNS %.1f ps TNS %.1f ps (%d endpoints)" $name $worst $total $count]
 }
-report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -digits 1 \
-    > [env_or CHECK_OUT build/checks/flat-timing]/setup_ss.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 1 \
-    > [env_or CHECK_OUT build/checks/flat-timing]/hold_ff.rpt
+set out [env_or CHECK_OUT build/checks/flat-timing]
+report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $out/setup_$corner.rpt
+report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $out/hold_$corner.rpt
 
-puts "[expr {$passed ? "PASS" : "FAIL"}] flat-timing: [join $words {, }]; top from $top_source, lanes from $lane_source"
+puts [format "%s flat-timing %s: %s; top from %s, lanes from %s" [expr {$passed ? "PASS" : "FAIL"}] \
+    [string toupper $corner] [join $words {, }] $top_source $lane_source]
 exit [expr {!$passed}]

@@ -112,40 +112,39 @@ lassign [clock_sinks] registers macros
 if {![llength $registers]} {
     fail "$label: no register clock pins found"
 }
+set corner [check_corner]
 set passed 1
 set worst 0.0
 set words {}
-foreach corner {ss ff} {
-    set by_clock {}
-    foreach pin $registers {
-        dict for {clock time} [pin_arrivals $pin $corner] {
-            dict lappend by_clock $clock $time
-        }
+set by_clock {}
+foreach pin $registers {
+    dict for {clock time} [pin_arrivals $pin $corner] {
+        dict lappend by_clock $clock $time
     }
-    if {![dict exists $by_clock core_clk]} {
-        fail "$label: core_clk reaches no register at $corner"
+}
+if {![dict exists $by_clock core_clk]} {
+    fail "$label: core_clk reaches no register at $corner"
+}
+dict for {clock times} $by_clock {
+    # The test clock is asynchronous to the core and has no skew target.
+    if {$clock eq "tck"} {
+        continue
     }
-    dict for {clock times} $by_clock {
-        # The test clock is asynchronous to the core and has no skew target.
-        if {$clock eq "tck"} {
-            continue
+    lassign [spread $times] skew low high mean
+    set worst [expr {max($worst, $skew)}]
+    lappend words [format "%s %s %.1f ps over %d registers" [string toupper $corner] $clock $skew [llength $times]]
+    if {$clock eq "core_clk"} {
+        set offsets {}
+        foreach pin $macros {
+            set arrival [pin_arrivals $pin $corner]
+            if {[dict exists $arrival core_clk]} {
+                lappend offsets [expr {[dict get $arrival core_clk] - $mean}]
+            }
         }
-        lassign [spread $times] skew low high mean
-        set worst [expr {max($worst, $skew)}]
-        lappend words [format "%s %s %.1f ps over %d registers" [string toupper $corner] $clock $skew [llength $times]]
-        if {$clock eq "core_clk"} {
-            set offsets {}
-            foreach pin $macros {
-                set arrival [pin_arrivals $pin $corner]
-                if {[dict exists $arrival core_clk]} {
-                    lappend offsets [expr {[dict get $arrival core_clk] - $mean}]
-                }
-            }
-            if {[llength $offsets]} {
-                puts [format "NOTE skew %s: %s macro clock pins %+.1f to %+.1f ps from the register mean (%d pins)" \
-                    $label [string toupper $corner] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
-                    [llength $offsets]]
-            }
+        if {[llength $offsets]} {
+            puts [format "NOTE skew %s: %s macro clock pins %+.1f to %+.1f ps from the register mean (%d pins)" \
+                $label [string toupper $corner] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+                [llength $offsets]]
         }
     }
 }
@@ -156,7 +155,7 @@ if {$scope ne "lane"} {
         set times {}
         foreach pin $registers {
             if {[string match $lane/* [get_full_name $pin]]} {
-                set arrival [pin_arrivals $pin ss]
+                set arrival [pin_arrivals $pin $corner]
                 if {[dict exists $arrival core_clk]} {
                     lappend times [dict get $arrival core_clk]
                 }
@@ -164,12 +163,13 @@ if {$scope ne "lane"} {
         }
         if {[llength $times]} {
             lassign [spread $times] skew low high mean
-            puts [format "NOTE skew %s: SS %s %.1f ps inside, mean arrival %.1f ps" $label $lane $skew $mean]
+            puts [format "NOTE skew %s: %s %s %.1f ps inside, mean arrival %.1f ps" $label [string toupper $corner] \
+                $lane $skew $mean]
         }
     }
 }
 
 set passed [expr {$worst <= $limit}]
-puts [format "%s skew %s: %.1f ps worst (%s), at most %.0f ps; %s" [expr {$passed ? "PASS" : "FAIL"}] $label \
-    $worst [join $words ", "] $limit $basis]
+puts [format "%s skew %s %s: %.1f ps worst (%s), at most %.0f ps; %s" [expr {$passed ? "PASS" : "FAIL"}] $label \
+    [string toupper $corner] $worst [join $words ", "] $limit $basis]
 exit [expr {!$passed}]
