@@ -46,10 +46,10 @@ names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte offset within it is not decoded"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and each scan input reaches its lane or chain through a gate with test_mode; in functional mode scan_en and the scan inputs are 0"
 
 # Crossings
 [[crossing]]
