@@ -193,10 +193,11 @@ check-floorplan-top: $(TOP_LAYOUT)/place.odb
 # Top clock tree, routing and final views. Each stage fails on what its script
 # checks: the tree's sinks, global route overflow, timing too far off for
 # detailed routing, and violations left by the router.
-.PHONY: clock-top route-top final-top
+.PHONY: clock-top route-top eco-top final-top
 
 clock-top: $(TOP_LAYOUT)/clock.odb
 route-top: $(TOP_LAYOUT)/route.odb
+eco-top: $(TOP_LAYOUT)/eco.odb
 final-top: $(TOP_LAYOUT)/final.gds runs/top_route.png
 
 $(TOP_LAYOUT)/clock.sha: FORCE
@@ -211,10 +212,18 @@ $(TOP_LAYOUT)/route.sha: FORCE
 $(TOP_LAYOUT)/route.odb: $(TOP_LAYOUT)/route.sha $(TOP_LAYOUT)/clock.odb
 	$(call run_stage,flow/adapt_top/route.tcl,$(@D)/route.log)
 
+# ECO on the routed top: scan output buffers, test control loads by band and
+# shift-mode hold, with only the touched nets routed again
+$(TOP_LAYOUT)/eco.sha: FORCE
+	$(call stamp,$(TOP_FLOW) flow/adapt_top/eco.tcl,$(LAYOUT))
+
+$(TOP_LAYOUT)/eco.odb: $(TOP_LAYOUT)/eco.sha $(TOP_LAYOUT)/route.odb
+	$(call run_stage,flow/adapt_top/eco.tcl,$(@D)/eco.log)
+
 $(TOP_LAYOUT)/final.sha: FORCE
 	$(call stamp,$(TOP_FLOW) flow/adapt_top/finish.tcl,$(LAYOUT))
 
-$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/final.sha $(TOP_LAYOUT)/route.odb
+$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/final.sha $(TOP_LAYOUT)/eco.odb
 	$(call run_stage,flow/adapt_top/finish.tcl,$(@D)/finish.log)
 
 $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef: $(TOP_LAYOUT)/final.odb

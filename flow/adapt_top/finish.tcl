@@ -1,7 +1,7 @@
 # Top final database, DEF and netlist, and timing on extracted wires
 
 set ::clock_tree_built 1
-set stage_input route
+set stage_input eco
 source flow/adapt_top/setup.tcl
 source flow/common/save.tcl
 source flow/common/arrival.tcl

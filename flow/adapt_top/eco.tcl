@@ -1,0 +1,199 @@
+# Top ECO on the routed database: scan output buffers, test control slew and
+# shift-mode hold, then an incremental route of the touched nets
+
+set ::clock_tree_built 1
+set stage_input route
+source flow/adapt_top/setup.tcl
+source flow/common/save.tcl
+
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set reports $out/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extracted wires
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco_input.spef
+read_spef $out/eco_input.spef
+
+# Cells before the ECO
+# Every cell that is new, resized or moved afterwards has its nets rerouted.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Scan output buffers
+# The test_mode gates at the scan outputs drive their ports directly, from
+# wherever the chain ends. A buffer beside each port, as every other port has,
+# takes the long wire.
+set buffer_master BUFx2_ASAP7_75t_R
+for {set index 0} {$index < 38} {incr index} {
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    set box [$bterm getBBox]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $buffer_master \
+        -buffer_name scan_out_port_buffer$index -net_name scan_out_port_net$index \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 0.6}]]
+}
+global_connect
+
+# Test control trees
+# The clock stage moves the clock gates beside their registers, so some
+# scan_en loads then lay bands away from the tree buffer that drove them (one
+# gate 180 um away, with 0.51 ns of slew at its SE pin). Each load joins the
+# buffer of its own band again, or of the nearest band that has one.
+set lanes {}
+for {set lane 0} {$lane < 8} {incr lane} {
+    lappend lanes [[$block findInst u_lane$lane] getBBox]
+}
+proc band_of {y} {
+    global lanes
+    for {set lane 0} {$lane < 8} {incr lane} {
+        if {$y >= [[lindex $lanes $lane] yMin]} {
+            return $lane
+        }
+    }
+    return 7
+}
+set rewired [dict create]
+foreach port {scan_en test_mode} {
+    set band_nets [dict create]
+    for {set band 0} {$band < 8} {incr band} {
+        set buffer [$block findInst ${port}_tree$band]
+        if {$buffer ne "NULL"} {
+            dict set band_nets $band [[$buffer findITerm Y] getNet]
+        }
+    }
+    set moved 0
+    dict for {band net} $band_nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [string match ${port}_tree* [[$iterm getInst] getName]]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set home [band_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set target ""
+            foreach offset {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7} {
+                if {[dict exists $band_nets [expr {$home + $offset}]]} {
+                    set target [dict get $band_nets [expr {$home + $offset}]]
+                    break
+                }
+            }
+            if {$target ne $net} {
+                # The clock gates are dont_touch from the clock stage.
+                set inst [$iterm getInst]
+                set kept [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $target
+                $inst setDoNotTouch $kept
+                dict set rewired [$net getName] $net
+                dict set rewired [$target getName] $target
+                incr moved
+            }
+        }
+    }
+    puts "$port loads moved to the buffer of their band: $moved"
+}
+
+# Shift-mode hold
+# The functional constraints hold scan_en and test_mode at 0, so no repair
+# has seen the paths from the scan inputs into the chains. Under the shift
+# constraints one scan input missed hold by 14 ps at FF. repair_timing padded
+# 1,437 paths for it, so each missing endpoint gets buffers in front of its
+# pin instead, one at a time, until it meets hold by 2 ps.
+read_sdc constraints/adapt_top/shift.sdc
+set_propagated_clock [all_clocks]
+set delay_buffers 0
+for {set round 0} {$round < 12} {incr round} {
+    set path [lindex [find_timing_paths -path_delay min -corner ff -group_path_count 1 -sort_by_slack] 0]
+    if {[get_property $path slack] >= 2.0} {
+        break
+    }
+    set pin [get_property $path endpoint]
+    set box [[$block findITerm [get_full_name $pin]] getBBox]
+    insert_buffer -load_pins [list [get_full_name $pin]] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name shift_hold_delay -net_name shift_hold_net \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    incr delay_buffers
+}
+puts "Shift-mode hold: $delay_buffers delay buffers, worst hold [format %.1f [get_property $path slack]] ps"
+read_sdc constraints/adapt_top/func.sdc
+set_propagated_clock [all_clocks]
+
+# Legalize the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of every new, resized or moved cell lose their wires and are routed again.
+set touched $rewired
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO cells new, resized or moved: $changed; nets rerouted: [dict size $touched]"
+file delete $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+if {[file exists $reports/eco_congestion.rpt]} {
+    error "incremental global route after the ECO overflows, see eco_congestion.rpt"
+}
+
+# Fill and detailed route, as in the route stage
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+file delete $reports/eco_drc.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set file [open $reports/eco_drc.rpt]
+    set violations [regexp -all {violation type:} [read $file]]
+    close $file
+}
+if {$violations} {
+    save_stage $out eco_unclean
+    error "$violations routing violations in eco_drc.rpt"
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+
+save_stage $out eco
