@@ -100,8 +100,17 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 LANE_PLACED_DEF ?= build/layout/adapt_lane/place.def
 TOP_PLACED_DEF ?= build/layout/adapt_top/place.def
 
+# Register-file view that sign-off reads: the platform's Liberty without its
+# internal energy, since the specification takes 1.2 mW a macro for power and
+# drop, and the configuration adds that to each instance.
+MACRO_VIEW := build/views/fakeregfile_64x64.lib
+
+$(MACRO_VIEW): scripts/macro_view.py
+	mkdir -p $(@D)
+	python3 scripts/macro_view.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $@
+
 # Early runs judge the placed DEF once there is one, else the synthesized netlist.
-early-lane: $(LANE_NETLIST)
+early-lane: $(LANE_NETLIST) $(MACRO_VIEW)
 	$(SIGNOFF) signoff/adapt_lane.toml --early $(firstword $(wildcard $(LANE_PLACED_DEF)) $(LANE_NETLIST)) \
 	    --out build/signoff-early/adapt_lane
 
@@ -111,7 +120,7 @@ early-top: $(TOP_NETLIST)
 
 bench: bench-lane bench-top
 
-bench-lane:
+bench-lane: $(MACRO_VIEW)
 	$(SIGNOFF) signoff/adapt_lane.toml --only $(BENCH_CHECKS) --out build/signoff-bench/adapt_lane
 
 bench-top:
@@ -143,7 +152,7 @@ signoff:
 LANE_FINAL ?= build/layout/adapt_lane/final.gds
 TOP_FINAL ?= build/layout/adapt_top/final.gds
 
-signoff-lane: $(LANE_NETLIST) $(LANE_FINAL)
+signoff-lane: $(LANE_NETLIST) $(LANE_FINAL) $(MACRO_VIEW)
 	$(SIGNOFF) signoff/adapt_lane.toml --out build/signoff-full/adapt_lane
 
 signoff-top: $(TOP_NETLIST) $(TOP_FINAL)

@@ -46,9 +46,12 @@ output_ns = [0.0, 0.550]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The platform's typical view with its internal energy taken out (see
+# scripts/macro_view.py); the limits add 1.2 mW to each instance.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/macro_fault_pkg.sv", "sim/fakeregfile_64x64.sv"]
+lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
 
 [[allow]]
 what = "unread_input"
