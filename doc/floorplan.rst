@@ -346,7 +346,11 @@ stand every 25 um with end caps on every row piece.
      - M5, M7
      - x = 91.6 to 177.3 um
 
-Signals route on M2 to M7, and M8 and M9 carry only the supply.
+Signals route on M2 to M7, and M8 and M9 carry only the supply. The pins
+are placed before the grid, so once it is built each north pin that stands
+on an M5 or M7 strap, or beside a strap's via stack, moves along the edge to
+the nearest track that keeps 0.2 um from every supply shape (44 pins, by at
+most 0.82 um).
 
 Every port has a buffer (``BUFx2`` in RVT) on the row at its pin. West and
 east buffers take the first free sites from the die edge inward, and north
@@ -369,14 +373,19 @@ The strip was planned for 12,000 instances. The first top synthesis has
 22,516 cells (3,324 um2), and 4,096 of its 6,007 flops are the error
 statistics counters and shadow registers of the eight lanes, fed from each
 lane's north pins. The strip holds 3,826 um2 of rows, too little for that at
-any sensible density, so each lane's statistics block is held by a region in
-the upper half of the channel above its lane (lane 0's in the strip at the
-same height). Left free, the statistics followed their AXI read paths north
-and crowded the channels above lanes 1 to 5. Global placement keeps every
-other cell out of a region, so the lower half of each channel, over the lane's
-north pins, stays open for the rest of the top's logic. The register file,
-table access, AXI slave, BIST controller and TAP are not held, because in the
-strip their buses to the lanes' north pins overflowed global routing.
+any sensible density, so the top's logic spreads into the channels, each
+lane's statistics mostly into the channel above its lane. Placement leaves
+every unit free. Held in regions of their own, the statistics in their
+channels or the control blocks in the strip, they lengthened the AXI read and
+BIST status paths by 40 to 290 ps, and the buses from the strip to the lanes
+overflowed global routing (see the top's routing record).
+
+The lowest eight rows (2.16 um) of each channel over a lane's north signal
+pins, from 2 um west of the first to 2 um east of the last, carry a hard
+placement blockage, and so do the same rows of the strip over lane 0. Every
+wire to those 206 pins drops from M7 to M5 there and fans out on M4 and M6.
+With cells in those rows, whether logic or repair buffers, detailed routing
+stalled in that spot.
 
 The margins beside the lanes hold the port buffers and taps alone. They are
 one exclusive region, whose members are the fixed cells already standing
@@ -395,12 +404,12 @@ follows (cells, taps included, over rows):
      - Use
    * - strip
      - 3,826
-     - 936
-     - 24.5%
+     - 725
+     - 19.0%
    * - channels
      - 10,195
-     - 4,278
-     - 42.0%
+     - 4,480
+     - 43.9%
    * - margins
      - 3,225
      - 748

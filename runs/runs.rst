@@ -196,3 +196,35 @@ Runs
      - 0
      - 0 router violations, DRC clean on 36 of 108 windows
      - 8,846 die; IR 0.571%
+   * - top, keep-outs over the north pins, statistics held
+     - clock tree, repair; global route failed
+     - -193.0 (SS, estimated wires)
+     - not recorded
+     - not recorded
+     - 1,572 nets across 1,917 tracks over lanes 0 and 1
+     - not routed
+     - not recorded
+   * - top, keep-outs over the north pins, statistics free
+     - clock tree, repair, global route; stopped before detailed routing
+     - -41.5 (SS, global routes)
+     - -160.4 before repair
+     - +7.8 (FF, global routes)
+     - 0
+     - 12 in a trial route, all north pins against VSS straps
+     - not recorded
+   * - top, 17.28 um channels (trial, over the 10 um limit)
+     - detailed route
+     - +87.2 (SS, global routes)
+     - 0
+     - +9.9 (FF, global routes)
+     - 0
+     - 0
+     - die 179.28 x 555.12 um, not used
+   * - top, keep-outs, north pins moved clear of the grid (commit 10c61d9)
+     - detailed route, fill, final database, GDS
+     - +55.5 (SS, extracted)
+     - 0
+     - +10.1 (FF, extracted)
+     - 0
+     - 0
+     - 77,831 with the lanes, 87% of the die

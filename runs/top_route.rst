@@ -296,3 +296,125 @@ Not run: the final views, the merged GDS, signoff's slack and electrical
 checks, and so the slew of the new ``scan_en`` and ``test_mode`` trees. A
 last ``make route-top`` with the scripts as they stand gave the same global
 route, bit for bit, and stopped at the same -43.0 ps.
+
+Pin keep-outs and a clean route
+-------------------------------
+
+The record above ends with the cause in plain view: wherever the rows right
+over a lane's north pins held cells, whether statistics logic, the table
+access unit or repair buffers, detailed routing stalled there. Every wire to
+those 206 pins drops from M7 to M5 in the same 45 um and fans out on M4 and
+M6, and the cells' own pins take M2 and M3 under it. ``place.tcl`` now puts
+a hard placement blockage over the lowest 2.16 um (eight rows) of each
+channel, from 2 um west of the first north signal pin to 2 um east of the
+last, and over the same rows of the strip for lane 0. The blockage is cut
+round the taps and end caps standing there. Legalization honours it too, so
+repair and hold buffers keep out as well as the placed logic.
+
+Each placement below went through the clock tree and global route before any
+detailed route.
+
+.. list-table:: Keep-outs over the north pins, judged at global route
+   :header-rows: 1
+
+   * - Placement
+     - Setup after the clock stage (ps)
+     - Global route
+     - Setup after repair (ps)
+     - Router violations
+   * - keep-outs, statistics held in their channels
+     - -193.0
+     - overflow, 1,572 nets across an edge of 1,917 tracks over lanes 0 and 1
+     - not reached
+     - not reached
+   * - keep-outs, statistics free
+     - +35.1
+     - clean, 5,055 tracks over 115%, at most 158%
+     - -41.5, so the flow stopped
+     - 12 in a trial route outside the flow, all at the north edge
+   * - the same with the north pins moved clear of the grid
+     - +18.1
+     - clean, 4,799 tracks over 115%, at most 188%
+     - +41.3
+     - 0
+
+With the statistics held, the region and the keep-out together left the west
+ends of the channels too little room, and the buses overflowed at once. Left
+free, the channels routed. The trial detailed route of the second placement
+ended with 12 violations, every one between an AXI or scan pin on the north
+edge and a VSS strap, for example:
+
+.. code-block:: text
+
+   Short  net:axi_araddr[3] net:VSS   (65.040, 496.693) - (65.064, 496.800) on Layer M5
+   Short  net:axi_bresp[1] net:VSS    (59.664, 496.693) - (59.688, 496.800) on Layer M5
+   [INFO DRT-9984] Why: violations at obstructions, pins or supply wires do not move.
+
+The north pins are placed in the floorplan stage, before the grid, and some
+stood on an M5 or M7 strap or beside a strap's via stack. ``pdn.tcl`` now
+moves each such pin along the edge, a track at a time, to the nearest place
+that keeps 0.2 um from every supply shape and one free track from the next
+pin in the top 1.2 um of the die. It moved 44 of the 206 north pins, the
+farthest by 0.82 um. With that, the first detailed routing call ended with no
+violations in about a minute on six threads.
+
+Note that the two free placements differ only in those pin moves, yet their
+setup after repair on global routes is 83 ps apart. The repair on global
+routes is that sensitive to where the repeaters fall, so the figure of one
+draw says little about the next.
+
+Wider channels, not used
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In parallel we tried channels of 17.28 um, the next multiple of 8.64 um, with
+the keep-outs and the statistics free. The first try stopped at 221
+violations, at the north pins and in lane 1's west margin, because an M6
+strap then ran along the die's north edge. With a 19.44 um strip, which keeps
+the straps 3 um off that edge, and the north pins moved, it routed clean with
++87.2 ps setup after repair. The specification allows channels of at most
+10 um, so that die of 179.28 x 555.12 um is not used, and the top keeps its
+8.64 um channels.
+
+Final database
+~~~~~~~~~~~~~~
+
+The route stage repeats the router's call while the count still falls, but
+one call sufficed. The final stage extracts the wires and times them with the
+routed lane's views:
+
+.. code-block:: text
+
+   worst slack max 55.525
+   worst slack min 10.133
+   tns max 0.000
+   Design area 77831 um^2 87% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Statistics held (before)
+     - Keep-outs, north pins moved (now)
+   * - global route overflow
+     - 0 (seed 7)
+     - 0 (seed 7)
+   * - setup and hold after repair on global routes (ps)
+     - -43.0 and +8.7
+     - +41.3 and +10.4
+   * - router violations
+     - 717, the router's own stop
+     - 0 after one call
+   * - setup and hold on extracted wires (ps)
+     - not reached
+     - +55.5 (SS) and +10.1 (FF)
+   * - instances as placed (``make count``)
+     - not counted
+     - 44,389 plus 7,966 port buffers
+
+The final netlist first held 108 clock buffers whose output nets had the
+buffer's own name, which a Verilog netlist cannot hold, and signoff's netlist
+reader stopped on it. The clock stage now names each such net after its
+buffer with ``_out`` added.
+
+The picture (``runs/top_route.png``) shows the routed top, with the lanes in
+grey and the top's cells coloured by unit.
