@@ -7,7 +7,7 @@ TOP_LAYOUT := $(LAYOUT_DIR)/adapt_top
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
 LANE_FLOW := $(FLOW_COMMON) flow/adapt_lane/setup.tcl $(LANE_SDC_FILES)
 LANE_VIEWS := $(LANE_LAYOUT)/views
-TOP_FLOW := $(FLOW_COMMON) flow/adapt_top/setup.tcl $(TOP_SDC_FILES)
+TOP_FLOW := $(FLOW_COMMON) flow/adapt_top/setup.tcl flow/adapt_top/procs.tcl $(TOP_SDC_FILES)
 
 # Pictures come from the open GUI, which reads the DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 set stage_input route
 source flow/adapt_top/setup.tcl
 source flow/common/save.tcl
+source flow/adapt_top/procs.tcl
 
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -48,19 +49,6 @@ global_connect
 # scan_en loads then lay bands away from the tree buffer that drove them (one
 # gate 180 um away, with 0.51 ns of slew at its SE pin). Each load joins the
 # buffer of its own band again, or of the nearest band that has one.
-set lanes {}
-for {set lane 0} {$lane < 8} {incr lane} {
-    lappend lanes [[$block findInst u_lane$lane] getBBox]
-}
-proc band_of {y} {
-    global lanes
-    for {set lane 0} {$lane < 8} {incr lane} {
-        if {$y >= [[lindex $lanes $lane] yMin]} {
-            return $lane
-        }
-    }
-    return 7
-}
 set rewired [dict create]
 foreach port {scan_en test_mode} {
     set band_nets [dict create]
@@ -167,29 +155,16 @@ dict for {name net} $touched {
 puts "ECO cells new, resized or moved: $changed; nets rerouted: [dict size $touched]"
 file delete $reports/eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-if {[file exists $reports/eco_congestion.rpt]} {
-    error "incremental global route after the ECO overflows, see eco_congestion.rpt"
+set overflow [overflow_count $reports/eco_congestion.rpt]
+if {$overflow} {
+    error "incremental global route after the ECO left $overflow overflowing gcell edges"
 }
 
 # Fill and detailed route, as in the route stage
-set fill_cells {}
-foreach flavour {R L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
+fill_rows
 file delete $reports/eco_drc.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set file [open $reports/eco_drc.rpt]
-    set violations [regexp -all {violation type:} [read $file]]
-    close $file
-}
+set violations [violation_count $reports/eco_drc.rpt]
 if {$violations} {
     save_stage $out eco_unclean
     error "$violations routing violations in eco_drc.rpt"

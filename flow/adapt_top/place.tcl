@@ -4,6 +4,7 @@ set stage_input pdn
 source flow/adapt_top/setup.tcl
 source flow/common/save.tcl
 source flow/common/scan.tcl
+source flow/adapt_top/procs.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -254,18 +255,8 @@ global_connect
 # unbuffered (242 fF on scan_en), even with the case analysis and the buffers'
 # dont_touch lifted. Each gets a chain of buffers down the die instead, one in
 # the strip and one in each channel that has loads, and every load joins the
-# buffer of its own band. Band k runs from the bottom of lane k to the bottom
-# of lane k-1, and the strip is band 0.
+# buffer of its own band.
 set tree_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-proc band_of {y} {
-    global lanes
-    for {set lane 0} {$lane < 8} {incr lane} {
-        if {$y >= [[lindex $lanes $lane] yMin]} {
-            return $lane
-        }
-    }
-    return 7
-}
 proc build_test_tree {port} {
     global block tree_master lanes dbu
     set source ""

@@ -4,23 +4,12 @@ set ::clock_tree_built 1
 set stage_input clock
 source flow/adapt_top/setup.tcl
 source flow/common/save.tcl
+source flow/adapt_top/procs.tcl
 
 set_propagated_clock [all_clocks]
 set reports $out/reports
 file mkdir $reports
 set block [ord::get_db_block]
-
-# Overflowing gcell edges in a congestion report, which the router writes
-# only when there is overflow
-proc overflow_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set file [open $report]
-    set text [read $file]
-    close $file
-    regexp -all {bbox = } $text
-}
 
 # Layers
 # Signals and clocks up to M7, which crosses the lanes. M8 and M9 carry only
@@ -81,33 +70,13 @@ if {$setup_slack < -25.0 || $hold_slack < -5.0} {
         $setup_slack $hold_slack]
 }
 
-# Fill every row gap, then tie the new cells to the supplies
-# Every flavour is offered, since a gap takes fill of its neighbours' threshold.
-set fill_cells {}
-foreach flavour {R L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
+# Fill
+fill_rows
 
 # Detailed route
 # The router ends a call on its own once its count stops falling, and a
 # further call goes on from the wires it left. Calls are repeated while each
 # one still lowers the count, up to four.
-proc violation_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set file [open $report]
-    set count [regexp -all {violation type:} [read $file]]
-    close $file
-    return $count
-}
 set violations ""
 for {set call 1} {$call <= 4} {incr call} {
     file delete $reports/route_drc.rpt

@@ -1,0 +1,59 @@
+# Procedures of the top's stages
+
+# Lane outlines, u_lane0 first
+proc lane_boxes {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    for {set lane 0} {$lane < 8} {incr lane} {
+        lappend boxes [[$block findInst u_lane$lane] getBBox]
+    }
+    return $boxes
+}
+
+# Band of a height in database units. Band k runs from the bottom of lane k
+# to the bottom of lane k-1, and the strip is band 0.
+proc band_of {y} {
+    set lanes [lane_boxes]
+    for {set lane 0} {$lane < 8} {incr lane} {
+        if {$y >= [[lindex $lanes $lane] yMin]} {
+            return $lane
+        }
+    }
+    return 7
+}
+
+# Entries of a report that the router writes only when it has some:
+# overflowing gcell edges or routing violations
+proc report_count {report pattern} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all $pattern [read $file]]
+    close $file
+    return $count
+}
+
+proc overflow_count {report} {
+    report_count $report {bbox = }
+}
+
+proc violation_count {report} {
+    report_count $report {violation type:}
+}
+
+# Fill every row gap, then tie the new cells to the supplies. Every flavour
+# is offered, since a gap takes fill of its neighbours' threshold.
+proc fill_rows {} {
+    set cells {}
+    foreach flavour {R L SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend cells ${cell}_ASAP7_75t_$flavour
+        }
+    }
+    filler_placement $cells
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    check_placement -verbose
+}
