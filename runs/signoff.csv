@@ -10,7 +10,7 @@ adapt_lane,excepted_endpoints,0
 adapt_lane,exceptions,4
 adapt_lane,hold_slack_ns,0.009404
 adapt_lane,period_ns,0.941
-adapt_lane,power_mw,78.0288
+adapt_lane,power_mw,32.2901
 adapt_lane,setup_slack_ns,0.034744
 adapt_lane,synth_cells,17846
 adapt_lane,timed_endpoints,29053
