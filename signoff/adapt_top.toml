@@ -2,6 +2,10 @@
 include = "signoff/adapt_top.limits.toml"
 design = "design.json"
 
+# The timing audits go through the 8,000 sample and update ports one at a
+# time, about 100 a minute, which outlasts the default time-out of an hour.
+patience = 2
+
 # The layout stage whose DEF the layout checks read; -D stage=place runs the
 # netlist checks on the placed design before routing exists.
 [vars]
