@@ -282,8 +282,7 @@ Bad inputs
 What the checks leave out
 -------------------------
 
-The skew and flat timing runs use the ``func`` constraints only, and the skew
-through the hierarchy is only an estimate until the top's wires are extracted. The
+The skew and flat timing runs use the ``func`` constraints only. The
 drop check trusts sign-off's voltage files and the lanes' R0 placement, and
 does not judge the top's own clock buffers. The scan simulation has no
 timing. The four-state run only resets and idles the design, so an output

@@ -210,11 +210,13 @@ stacks, each of which blocks M3 and M4 tracks at every rail, and setup in the
 read-modify-write loop was lost with them (run record: lane supply grid for
 the virus drop).
 
-At virus power, sign-off reads 0.571% on VDD and 0.567% on VSS in the routed
-lane, both at bank 5's macro, and 0.512% at the worst clock buffer
+At virus power, with the specification's 1.2 mW for each macro, sign-off
+reads 0.512% in the routed lane, at the worst clock buffer
 (``clkbuf_leaf_2_core_clk``, in the middle of a row of the west column),
-against the lane's shares of 0.8% and 0.5%. With the specification's 1.2 mW
-for each macro, the drop falls to 0.512%, set by that clock buffer.
+against the lane's shares of 0.8% and 0.5%. The platform's register-file
+view would add 5.7 mW of clock energy to each macro, and with it the drop
+was 0.571% on VDD and 0.567% on VSS, at bank 5's macro. Sign-off reads a copy
+of that view without its internal energy (``scripts/macro_view.py``).
 
 Lane clock tree
 ---------------
@@ -544,6 +546,20 @@ the registers across the hierarchy still lie within about 80 ps, against the
 
 ``tck`` has its own small tree from its pin.
 
+Top ECO
+-------
+
+The routed top goes through one ECO stage (``flow/adapt_top/eco.tcl``)
+before its final database, for what the route stage cannot see. The scan
+outputs get buffers beside their ports. The clock stage moves the clock gates
+beside their registers, so every ``scan_en`` and ``test_mode`` load joins the
+tree buffer of its own band again. Scan input paths, which the functional
+constraints hold constant, are timed under the shift constraints, and each
+endpoint that misses hold gets delay buffers in front of its pin. Only the
+new, resized or moved cells are legalized, with the others locked, and only
+their nets lose their wires and are routed again (40 cells and 85 nets on the
+current layout).
+
 Lane views
 ----------
 
@@ -593,8 +609,8 @@ Pictures
 
 .. figure:: ../runs/top_route.png
 
-   The top after detailed routing, which stopped with violations in the
-   channel above lane 2. The lanes are dark grey. The top's cells are
+   The routed top after the ECO, with no router violation. The lanes are
+   dark grey. The top's cells are
    coloured by unit: statistics (red), AXI slave and register file
    (green), table access (yellow), step schedules (blue), BIST and TAP
    (orange), clock and reset (purple), clock tree (cyan) and port buffers

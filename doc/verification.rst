@@ -69,7 +69,10 @@ lines and branches at 100%). The mutant draws catch 27 of 30 over all modules
 and 19 of 20 in control logic at the top, and the same at the lane. The lane's
 runs pass on its synthesized and final netlists from three random starts and
 from all ones (``signoff --only gatesim``, commit 13c2966), BIST and the TAP
-included.
+included. The top's nine runs, memory BIST and the TAP access (IDCODE, BIST
+start and status) among them, pass on its synthesized netlist and on its
+routed netlist with the eight lanes, in both whole sign-off runs of the
+routed top (runs/top_signoff_first_full.rst, runs/top_signoff_second_full.rst).
 
 Known weaknesses
 ----------------

@@ -228,3 +228,27 @@ Runs
      - 0
      - 0
      - 77,831 with the lanes, 87% of the die
+   * - top, first whole sign-off (commit 10c61d9), stopped after 93 minutes
+     - every check but clocks, DRC and levels, which had not ended
+     - met in every mode (no report kept)
+     - 0
+     - -14.3 (shift, one scan input)
+     - 0
+     - 0 router violations; DRC not finished
+     - IR 2.95% at 78.0 mW a lane
+   * - lane, fourth and fifth whole sign-off, register-file view without internal energy (commit 7a08ce7)
+     - every check, SIGNOFF PASS
+     - +34.7 (func, SS)
+     - 0
+     - +9.4 (func, FF)
+     - 0
+     - 0 router violations, DRC clean on 36 of 108 windows
+     - 8,846 die; 32.3 mW; IR 0.512%
+   * - top after the ECO, whole sign-off (commit 7a08ce7)
+     - every check; 25 passed, the timing audits timed out, no record yet
+     - +76.2 (func, SS)
+     - 0
+     - +0.3 (shift, FF), +9.9 (func, FF)
+     - 0
+     - 0 router violations, DRC clean on 180 of 900 windows
+     - 77,834 with the lanes; IR 1.33% (VDD) and 1.23% (VSS)
