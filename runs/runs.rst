@@ -251,4 +251,4 @@ Runs
      - +0.3 (shift, FF), +9.9 (func, FF)
      - 0
      - 0 router violations, DRC clean on 180 of 900 windows
-     - 77,834 with the lanes; IR 1.33% (VDD) and 1.23% (VSS)
+     - 77,834 with the lanes; IR 1.32% (VDD) and 1.23% (VSS)
