@@ -162,9 +162,7 @@ if {$overflow} {
 
 # Fill and detailed route, as in the route stage
 fill_rows
-file delete $reports/eco_drc.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
-set violations [violation_count $reports/eco_drc.rpt]
+set violations [route_details $reports/eco_drc.rpt 1]
 if {$violations} {
     save_stage $out eco_unclean
     error "$violations routing violations in eco_drc.rpt"

@@ -153,10 +153,7 @@ puts "Pin keep-outs: $keepouts"
 # free. Held in regions of their own, in the channels or the strip, they
 # lengthened the AXI read and BIST status paths by up to 290 ps (see the top's
 # routing record).
-set lanes {}
-for {set lane 0} {$lane < 8} {incr lane} {
-    lappend lanes [[$block findInst u_lane$lane] getBBox]
-}
+set lanes [lane_boxes]
 
 # Global placement
 # The port buffers stay fixed beside their pins until legalization.

@@ -57,3 +57,22 @@ proc fill_rows {} {
     global_connect
     check_placement -verbose
 }
+
+# Detailed route, called again while each call still lowers the count, up to
+# calls times. The router ends a call on its own once its count stops falling,
+# and a further call goes on from the wires it left. Returns the violations
+# that the last call left.
+proc route_details {report calls} {
+    set violations ""
+    for {set call 1} {$call <= $calls} {incr call} {
+        file delete $report
+        detailed_route -output_drc $report -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
+        set count [violation_count $report]
+        puts "Detailed route call $call: $count violations"
+        if {$count == 0 || ($violations ne "" && $count >= $violations)} {
+            return $count
+        }
+        set violations $count
+    }
+    return $violations
+}

@@ -73,22 +73,8 @@ if {$setup_slack < -25.0 || $hold_slack < -5.0} {
 # Fill
 fill_rows
 
-# Detailed route
-# The router ends a call on its own once its count stops falling, and a
-# further call goes on from the wires it left. Calls are repeated while each
-# one still lowers the count, up to four.
-set violations ""
-for {set call 1} {$call <= 4} {incr call} {
-    file delete $reports/route_drc.rpt
-    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
-    set count [violation_count $reports/route_drc.rpt]
-    puts "Detailed route call $call: $count violations"
-    if {$count == 0 || ($violations ne "" && $count >= $violations)} {
-        set violations $count
-        break
-    }
-    set violations $count
-}
+# Detailed route, up to four calls
+set violations [route_details $reports/route_drc.rpt 4]
 if {$violations} {
     save_stage $out route_unclean
     error "$violations routing violations in route_drc.rpt"
