@@ -38,3 +38,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_tap_updates_per_cycle"
 min = 32
+
+# Outline at RTL freeze: 170.64 x 51.84 um, from 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 8846.0

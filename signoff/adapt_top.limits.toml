@@ -98,3 +98,9 @@ min = 32
 [[goal]]
 figure = "bench_sample_to_update_cycles"
 max = 8
+
+# Outline at RTL freeze: 179.28 x 496.8 um, eight lanes stacked with their
+# channels and margins.
+[[goal]]
+figure = "die_area_um2"
+max = 89066.4
