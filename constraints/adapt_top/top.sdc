@@ -1,10 +1,6 @@
 # Top level, shared by the mode files, which set mode (func, shift or mbist).
 # Times in ps, loads in fF.
 
-proc top_ports {direction patterns} {
-    get_ports -filter "direction == $direction" $patterns
-}
-
 # Core clock
 if {$mode eq "shift"} {
     create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -59,12 +55,17 @@ set core [at_mean_arrival core_clk]
 set test [at_mean_arrival tck]
 
 # Sample ports, west edge
-set_input_delay {*}$core -max 380 [top_ports input smp_*]
-set_input_delay {*}$core -min 0 [top_ports input smp_*]
+# Each bus is named whole, so that its bits are constrained and traced alike.
+foreach bus {smp_valid smp_window smp_soft smp_decision} {
+    set_input_delay {*}$core -max 380 [get_ports $bus]
+    set_input_delay {*}$core -min 0 [get_ports $bus]
+}
 
 # Update ports, east edge
-set_output_delay {*}$core -max 470 [top_ports output upd_*]
-set_output_delay {*}$core -min 0 [top_ports output upd_*]
+foreach bus {upd_valid upd_context upd_taps} {
+    set_output_delay {*}$core -max 470 [get_ports $bus]
+    set_output_delay {*}$core -min 0 [get_ports $bus]
+}
 
 # Configuration port
 if {$mode eq "shift"} {
@@ -76,10 +77,15 @@ if {$mode eq "shift"} {
     set configuration_in 850
     set configuration_out 850
 }
-set_input_delay {*}$configuration -max $configuration_in [top_ports input axi_*]
-set_input_delay {*}$configuration -min 0 [top_ports input axi_*]
-set_output_delay {*}$configuration -max $configuration_out [top_ports output axi_*]
-set_output_delay {*}$configuration -min 0 [top_ports output axi_*]
+foreach bus {axi_awvalid axi_awaddr axi_awprot axi_wvalid axi_wdata axi_wstrb axi_bready
+             axi_arvalid axi_araddr axi_arprot axi_rready} {
+    set_input_delay {*}$configuration -max $configuration_in [get_ports $bus]
+    set_input_delay {*}$configuration -min 0 [get_ports $bus]
+}
+foreach bus {axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp} {
+    set_output_delay {*}$configuration -max $configuration_out [get_ports $bus]
+    set_output_delay {*}$configuration -min 0 [get_ports $bus]
+}
 
 # Configuration phase
 set_input_delay {*}$core -max 380 [get_ports cfg_clk_en]
@@ -92,8 +98,8 @@ set_output_delay {*}$test -max 8000 [get_ports tdo]
 set_output_delay {*}$test -min 0 [get_ports tdo]
 
 # Scan
-set scan_inputs [top_ports input {scan_en test_mode scan_in*}]
-set scan_outputs [top_ports output scan_out*]
+set scan_inputs [get_ports {scan_en test_mode scan_in}]
+set scan_outputs [get_ports scan_out]
 if {$mode eq "shift"} {
     set_input_delay {*}$core -max 8000 $scan_inputs
     set_output_delay {*}$core -max 8000 $scan_outputs
