@@ -92,12 +92,12 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_MERGE = klayout -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'lef_files=$(LAYOUT_LEFS)' \
-    -rd 'gds_files=$(CELL_GDS)' -rd 'allow_empty=fake.*' -r flow/common/gds_merge.py
+GDS_MERGE = klayout -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'gds_files=$(CELL_GDS)' \
+    -rd 'allow_empty=fake.*' -r flow/common/gds_merge.py
 
 $(LANE_LAYOUT)/final.gds: $(LANE_LAYOUT)/final.def flow/common/gds_merge.py
-	$(GDS_MERGE) -rd design=adapt_lane -rd def_file=$< -rd out_file=$@ > $(@D)/gds.log 2>&1 \
-	    || { tail -20 $(@D)/gds.log; exit 1; }
+	$(GDS_MERGE) -rd design=adapt_lane -rd def_file=$< -rd 'lef_files=$(LAYOUT_LEFS)' -rd out_file=$@ \
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 # Picture of the routed lane, registers coloured by bank (0 to 7 in order),
 # then the sample register, error unit, update port, clock tree and hold buffers
@@ -231,14 +231,11 @@ $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef: $(TOP_LA
 
 # GDS of the top with the platform's cells and the routed lane's own GDS. The
 # register-file macros have no layout, so their cells stay empty.
-TOP_GDS_MERGE = klayout -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-    -rd 'lef_files=$(LAYOUT_LEFS) $(abspath $(LANE_VIEWS)/adapt_lane.lef)' -rd 'gds_files=$(CELL_GDS)' \
-    -rd block=adapt_lane -rd block_gds=$(LANE_LAYOUT)/final.gds -rd 'allow_empty=fake.*' \
-    -r flow/adapt_top/gds_merge.py
-
-$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(LANE_LAYOUT)/final.gds flow/adapt_top/gds_merge.py
-	$(TOP_GDS_MERGE) -rd design=adapt_top -rd def_file=$< -rd out_file=$@ > $(@D)/gds.log 2>&1 \
-	    || { tail -20 $(@D)/gds.log; exit 1; }
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(LANE_LAYOUT)/final.gds flow/common/gds_merge.py
+	$(GDS_MERGE) -rd design=adapt_top -rd def_file=$< \
+	    -rd 'lef_files=$(LAYOUT_LEFS) $(abspath $(LANE_VIEWS)/adapt_lane.lef)' \
+	    -rd block=adapt_lane -rd block_gds=$(LANE_LAYOUT)/final.gds -rd out_file=$@ \
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 # Picture of the routed top, the lanes grey and the top's cells coloured by
 # unit: statistics, AXI slave and registers, table access, schedules, BIST,

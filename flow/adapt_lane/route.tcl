@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 set stage_input clock
 source flow/adapt_lane/setup.tcl
 source flow/common/save.tcl
+source flow/common/fill.tcl
 
 set_propagated_clock [all_clocks]
 set reports $out/reports
@@ -95,21 +96,8 @@ report_worst_slack -min -digits 3 >> $reports/route_global_summary.rpt
 report_tns -digits 3 >> $reports/route_global_summary.rpt
 save_stage $out global_route
 
-# Fill every row gap, then tie the new cells to the supplies
-# The fill goes in ahead of detailed routing, so the router sees the decaps'
-# own M1. A gap takes fill of the same threshold as its neighbours, so every
-# flavour is offered.
-set fill_cells {}
-foreach flavour {R L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
+# Fill
+fill_rows
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1

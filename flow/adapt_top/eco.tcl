@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 set stage_input route
 source flow/adapt_top/setup.tcl
 source flow/common/save.tcl
+source flow/common/fill.tcl
 source flow/adapt_top/procs.tcl
 
 set_propagated_clock [all_clocks]

@@ -42,22 +42,6 @@ proc violation_count {report} {
     report_count $report {violation type:}
 }
 
-# Fill every row gap, then tie the new cells to the supplies. Every flavour
-# is offered, since a gap takes fill of its neighbours' threshold.
-proc fill_rows {} {
-    set cells {}
-    foreach flavour {R L SL} {
-        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend cells ${cell}_ASAP7_75t_$flavour
-        }
-    }
-    filler_placement $cells
-    add_global_connection -net VDD -pin_pattern {^VDD$} -power
-    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-    global_connect
-    check_placement -verbose
-}
-
 # Detailed route, called again while each call still lowers the count, up to
 # calls times. The router ends a call on its own once its count stops falling,
 # and a further call goes on from the wires it left. Returns the violations

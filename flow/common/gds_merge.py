@@ -1,7 +1,4 @@
-# GDS of a routed DEF with the platform's cell layouts, run by klayout -zz -rd NAME=VALUE
-#
-# Variables: design, def_file, lef_files, gds_files, tech_file (the platform's .lyt),
-# out_file and allow_empty (a pattern of cells that have no layout, such as fake.*).
+# GDS of a routed DEF with the platform's cells and, at the top, the routed lane's own GDS
 
 import re
 import sys
@@ -18,19 +15,42 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
-# The DEF reader fills each cell from its LEF. Those shapes are dropped and the
-# cells filled again from the layouts, but for the vias that the reader made.
+# The DEF reader fills each cell from its LEF. Those shapes are dropped, a
+# block's abstract too, and the cells filled again from the layouts, but for
+# the vias that the reader made.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 for gds in gds_files.split():
     layout.read(gds)
 
+# Hardened block, given as -rd block=CELL -rd block_gds=FILE
+# The block's GDS holds the same platform cells, and its own vias. A cell that
+# already has a layout is kept, so the platform cells are not drawn twice, and
+# a via of the same name must have the same shapes.
+block = globals().get("block", "")
+block_gds = globals().get("block_gds", "")
+errors = 0
+if block:
+    vias = {cell.name: str(cell.dbbox()) for cell in layout.each_cell() if cell.name.startswith("VIA_")}
+    block_layout = pya.Layout()
+    block_layout.read(block_gds)
+    for cell in block_layout.each_cell():
+        if cell.name in vias and str(cell.dbbox()) != vias[cell.name]:
+            print(f"via {cell.name} differs between {design} and {block}")
+            errors += 1
+    layout.cell(block).ghost_cell = True
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    layout.read(block_gds, block_options)
+    if layout.cell(block).is_empty():
+        print(f"{block} has no layout in {block_gds}")
+        errors += 1
+
 merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(design).copy_tree(top)
 
-errors = 0
 allowed = re.compile(allow_empty) if allow_empty else None
 for cell in merged.each_cell():
     if cell.is_empty():
