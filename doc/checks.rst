@@ -35,7 +35,7 @@ includes. Outputs and logs go to ``build/checks``.
      - routed netlists and SPEF, else the latest placed database
    * - ``flat-timing``
      - setup and hold of the top with all eight lanes read flat
-     - no negative slack at SS or FF in ``func``
+     - no negative slack at SS or FF in ``func``, ``shift`` and ``mbist``
      - routed netlists and SPEF of both levels
    * - ``ir-clock``
      - drop at the lanes' clock buffers and per lane instance, both levels
@@ -124,13 +124,27 @@ Flat timing
 
 ``flat_timing.tcl`` links the routed top with the routed lane netlist, reads
 the top's SPEF and the lane's SPEF on every instance, and reads the top's
-``func`` constraints with propagated clocks. It reports the worst slack and
-the total negative slack for setup and hold at one corner, and writes the
-worst paths to ``build/checks/flat-timing``. ``make flat-timing`` runs it at
-SS and at FF. Each level's views come from its sign-off run
-(``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef``) when they
-exist, else from the layout's ``final.v`` and ``final.spef``. It fails with
-"no routed top" until the top has both.
+constraints of one mode (``CHECK_MODE``) with propagated clocks. Each level's
+views come from its sign-off run (``layout/final.v`` and ``parasitics/SS.spef``
+or ``FF.spef``) when they exist, else from the layout's ``final.v`` and
+``final.spef``. It fails with "no routed top" until the top has both.
+
+The script reports the worst slack for setup and hold at one corner, each
+with its start and end point, and the total negative slack. The worst paths
+of every path group go to ``setup_MODE_CORNER.rpt`` and
+``hold_MODE_CORNER.rpt`` in ``build/checks/flat-timing``, and the failing
+endpoints to ``setup_MODE_CORNER_failing.rpt`` and
+``hold_MODE_CORNER_failing.rpt``. ``make flat-timing`` runs ``func``,
+``shift`` and ``mbist`` at SS and at FF, six sessions in turn
+(``FLAT_MODES`` picks fewer modes), and fails if any slack is negative or any
+session ends without its verdict line. Each mode needs a session of its own,
+because the mode files set the ``mode`` variable that ``top.sdc`` reads, and
+a port delay against a reference pin cannot be replaced once set.
+
+Before timing, the script writes the constraints back out as the timer holds
+them and fails if a data port has neither a port delay nor a path exception.
+A port name in the constraints that matches no port would otherwise leave its
+bits untimed without any failing path.
 
 Both timing scripts load one corner a session. With SS and FF loaded
 together, the timer gave ``cfg_clk`` the slow corner's latency up to its
@@ -140,9 +154,11 @@ paths from ``core_clk`` into ``cfg_clk``, which sign-off, one corner at a
 time, met.
 
 Sign-off times the top on the lane's Liberty views, which leaves out the
-paths inside the lanes and the clock arrival at their registers. This run
-covers them, but only in ``func``, with the SS and FF libraries and the
-derates that the constraints set.
+paths inside the lanes and the clock arrival at their registers. The views
+also hide the lanes' registers from the mean clock arrival that the port
+delays refer to, so flat timing launches the sample inputs from another
+register than sign-off does. This run covers both, in every mode, with the SS
+and FF libraries and the uncertainty and derates that the constraints set.
 
 Clock buffer drop
 -----------------
@@ -282,7 +298,7 @@ Bad inputs
 What the checks leave out
 -------------------------
 
-The skew and flat timing runs use the ``func`` constraints only. The
+The skew run uses the ``func`` constraints only. The
 drop check trusts sign-off's voltage files and the lanes' R0 placement, and
 does not judge the top's own clock buffers. The scan simulation has no
 timing. The four-state run only resets and idles the design, so an output

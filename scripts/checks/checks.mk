@@ -31,10 +31,15 @@ check_skew = ( status=0; \
         $(call check_timer,$(CHECKS)/skew.tcl,$(CHECK_OUT)/skew/hierarchy_$$corner.log,skew hierarchy $$corner, \
             SKEW_SCOPE=hierarchy CHECK_CORNER=$$corner) || status=1; \
     done; exit $$status )
+# Flat timing takes one session a mode and corner, because each mode file sets
+# the mode that top.sdc reads.
+FLAT_MODES ?= func shift mbist
 check_flat_timing = ( status=0; \
-    for corner in ss ff; do \
-        $(call check_timer,$(CHECKS)/flat_timing.tcl,$(CHECK_OUT)/flat-timing/timing_$$corner.log,flat-timing $$corner, \
-            CHECK_CORNER=$$corner) || status=1; \
+    for mode in $(FLAT_MODES); do \
+        for corner in ss ff; do \
+            $(call check_timer,$(CHECKS)/flat_timing.tcl,$(CHECK_OUT)/flat-timing/timing_$${mode}_$$corner.log,flat-timing $$mode $$corner, \
+                CHECK_MODE=$$mode CHECK_CORNER=$$corner) || status=1; \
+        done; \
     done; exit $$status )
 check_ir_clock = python3 $(CHECKS)/ir_clock.py --layout $(CHECK_LAYOUT) --lane-ir $(CHECK_SIGNOFF)/adapt_lane/ir --top-ir $(CHECK_SIGNOFF)/adapt_top/ir
 # Verilator turns the top with its eight lanes into 640 MB of C++, about an
@@ -89,7 +94,7 @@ expect_failure = if $(1) > $(BAD)/$(2).log 2>&1; then cat $(BAD)/$(2).log; \
 bad_skew = $(call check_timer,$(CHECKS)/skew.tcl,$(BAD)/skew/lane.log,skew adapt_lane, \
     SKEW_SCOPE=lane CHECK_CORNER=ss LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
 bad_flat_timing = $(call check_timer,$(CHECKS)/flat_timing.tcl,$(BAD)/flat-timing/timing.log,flat-timing, \
-    CHECK_CORNER=ss LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
+    CHECK_MODE=func CHECK_CORNER=ss LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
 bad_ir_clock = python3 $(CHECKS)/ir_clock.py --lane-ir $(CHECK_CASES)/ir_r5/lane --top-ir $(CHECK_CASES)/ir_r5/top \
     --lane-def $(CHECK_CASES)/ir_r5/lane.def --top-def $(CHECK_CASES)/ir_r5/top.def
 bad_scan_shift = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/scan/adapt_lane.v \

@@ -11,6 +11,16 @@ proc check_corner {} {
     return $corner
 }
 
+# One mode a session, because each mode file sets the mode variable that
+# top.sdc reads, and port delays against a reference pin can't be replaced.
+proc check_mode {} {
+    set mode [env_or CHECK_MODE func]
+    if {$mode ni {func shift mbist}} {
+        fail "CHECK_MODE is $mode, not func, shift or mbist"
+    }
+    return $mode
+}
+
 proc read_libraries {} {
     uplevel #0 {
         source flow/common/lef.tcl

@@ -2,6 +2,7 @@
 
 set check flat-timing
 source scripts/checks/flat_design.tcl
+set mode [check_mode]
 
 set top_views [routed_views adapt_top]
 if {![llength $top_views]} {
@@ -27,22 +28,59 @@ if {[llength $lanes] != 8} {
 foreach lane $lanes {
     read_parasitics $lane_spefs $lane
 }
-read_mode adapt_top func
+read_mode adapt_top $mode
 
-# Worst slack over the path groups of one corner
-proc worst_slack {corner side} {
-    with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format slack_only]
-    set slacks [regexp -all -inline -line {^\S+\s+(-?[\d.]+)} $text]
-    if {![llength $slacks]} {
-        fail "no $side paths reported at $corner"
+# Ports left out of the constraints
+# A port name that matches nothing leaves its bits untimed without a failing
+# path, so every data port must carry a port delay or a bounded exception.
+set written [env_or CHECK_OUT build/checks/flat-timing]/constraints_${mode}_[check_corner].sdc
+write_sdc -no_timestamp $written
+set stream [open $written]
+set constraints [string map [list "\\\n" " "] [read $stream]]
+close $stream
+set covered {}
+foreach line [split $constraints "\n"] {
+    if {[regexp {^set_(input_delay|output_delay|max_delay|false_path) } $line]} {
+        foreach {match name} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
+            dict set covered $name 1
+        }
     }
-    tcl::mathfunc::min {*}[lmap {line slack} $slacks { set slack }]
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set loose {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {![dict exists $covered $name] && $name ni $clock_ports} {
+        lappend loose $name
+    }
+}
+if {[llength $loose]} {
+    fail "[string toupper [check_corner]] $mode: [llength $loose] ports without a port delay, such as [lrange $loose 0 4]"
 }
 
-# Sum of the negative slack at every failing endpoint of one corner
-proc total_negative {corner side} {
+# Worst path of one side over every path group, as slack, startpoint and endpoint
+proc worst_path {side} {
+    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+        fail "[string toupper [check_corner]] $::mode: no $side paths reported"
+    }
+    list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]
+}
+
+# Sum of the negative slack at every failing endpoint of one corner, with the
+# endpoints written to a file
+proc total_negative {corner side file} {
     with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format end \
         -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]
+    set stream [open $file w]
+    puts -nonewline $stream $text
+    close $stream
     set total 0.0
     set count 0
     foreach {line slack} [regexp -all -inline -line {\s(-[\d.]+) \(VIOLATED\)$} $text] {
@@ -53,22 +91,26 @@ proc total_negative {corner side} {
 }
 
 set corner [check_corner]
+set out [env_or CHECK_OUT build/checks/flat-timing]
 set passed 1
 set words {}
 foreach {side name} {max setup min hold} {
-    set worst [worst_slack $corner $side]
-    lassign [total_negative $corner $side] total count
+    lassign [worst_path $side] worst from to
+    if {![string is double -strict $worst]} {
+        fail "[string toupper $corner] $mode: worst $name slack '$worst' is no number"
+    }
+    lassign [total_negative $corner $side $out/${name}_${mode}_${corner}_failing.rpt] total count
     if {$worst < 0} {
         set passed 0
     }
-    lappend words [format "%s WNS %.1f ps TNS %.1f ps (%d endpoints)" $name $worst $total $count]
+    lappend words [format "%s WNS %.1f ps TNS %.1f ps (%d endpoints) from %s to %s" \
+        $name $worst $total $count $from $to]
 }
-set out [env_or CHECK_OUT build/checks/flat-timing]
 report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 \
-    > $out/setup_$corner.rpt
+    > $out/setup_${mode}_$corner.rpt
 report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded -digits 1 \
-    > $out/hold_$corner.rpt
+    > $out/hold_${mode}_$corner.rpt
 
-puts [format "%s flat-timing %s: %s; top from %s, lanes from %s" [expr {$passed ? "PASS" : "FAIL"}] \
-    [string toupper $corner] [join $words {, }] $top_source $lane_source]
+puts [format "%s flat-timing %s %s: %s; top from %s, lanes from %s" [expr {$passed ? "PASS" : "FAIL"}] \
+    [string toupper $corner] $mode [join $words {, }] $top_source $lane_source]
 exit [expr {!$passed}]
