@@ -4,7 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-lane synth-top equiv-lane equiv-lane-placed \
-        early-lane early-top bench bench-lane bench-top bench-banks4 signoff signoff-lane signoff-top ci clean-synth
+        early-lane early-top bench bench-lane bench-top bench-banks4 signoff signoff-lane signoff-top ci clean-synth \
+        handoff
 
 .DEFAULT_GOAL := all
 include tools/tools.mk
@@ -142,6 +143,9 @@ bench-banks4:
 	tail -3 $(BANKS4)/forwarding4.log
 
 # Whole runs, the lane first, because the top's levels check reads its report.
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff:
 	status=0; \
 	$(MAKE) signoff-lane || status=1; \
@@ -153,10 +157,10 @@ LANE_FINAL ?= build/layout/adapt_lane/final.gds
 TOP_FINAL ?= build/layout/adapt_top/final.gds
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL) $(MACRO_VIEW)
-	$(SIGNOFF) signoff/adapt_lane.toml --out build/signoff-full/adapt_lane
+	$(SIGNOFF) signoff/adapt_lane.toml $(SIGNOFF_RECORD) --out build/signoff-full/adapt_lane
 
 signoff-top: $(TOP_NETLIST) $(TOP_FINAL)
-	$(SIGNOFF) signoff/adapt_top.toml --out build/signoff-full/adapt_top
+	$(SIGNOFF) signoff/adapt_top.toml $(SIGNOFF_RECORD) --out build/signoff-full/adapt_top
 
 # Continuous integration
 # Independent steps run side by side, and a failing step does not stop the
@@ -180,3 +184,4 @@ clean-synth:
 	rm -rf $(SYNTH) $(EQUIV_OUT)
 
 include flow/flow.mk
+include flow/handoff.mk

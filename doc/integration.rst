@@ -1,61 +1,318 @@
 Integration notes
 =================
 
-``adapt_top`` is delivered as a hard macro with its GDS, LEF, Liberty views,
-netlist, SPEF and SDC. It abuts the equalizer datapath on its west edge and
-the tap distribution on its east edge. The lanes are ordered north to south
-on both edges, so lane 0's sample and update pins are the northernmost.
+``adapt_top`` is delivered as a hard macro. It abuts the equalizer datapath
+on its west edge and the tap distribution on its east edge, and holds the
+eight hardened lanes ``u_lane0`` to ``u_lane7`` stacked north to south, so
+lane 0's sample and update pins are the northernmost. Software reaches it
+over AXI4-Lite on the north edge, and test over scan and an IEEE 1149.1 TAP
+on the same edge.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff`` from the final
+databases of both levels, each view in a session of its own and Liberty and
+SPEF one corner a session. A view that cannot be written stops the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Contents
+   * - GDS
+     - ``gds/adapt_top.gds``
+     - the top with the eight lanes' GDS merged in. The register-file macros
+       have no layout in the kit and stay empty cells.
+   * - LEF
+     - ``lef/adapt_top.lef``, ``lef/adapt_lane.lef``
+     - the top's abstract for the chip, and the lane's abstract as the top
+       was built on it
+   * - Liberty
+     - ``lib/adapt_top_{ss,tt,ff}.lib``, ``lib/adapt_lane_{ss,tt,ff}.lib``
+     - one cell a level and corner, on the level's extracted wires with the
+       clock tree propagated. The top's view reads the lane's view of the same
+       corner.
+   * - Netlist
+     - ``netlist/adapt_top.v``, ``netlist/adapt_lane.v``, and
+       ``*_physical.v``
+     - final Verilog of each level. The plain files leave out fill, tap and
+       decap cells. The ``_physical`` files keep them and carry the ``VDD``
+       and ``VSS`` connections, as LVS needs. The top's netlist instances
+       ``adapt_lane`` without defining it.
+   * - SPEF
+     - ``spef/adapt_top_{ss,tt,ff}.spef``, ``spef/adapt_lane_{ss,tt,ff}.spef``
+     - each level's own nets, extracted with the platform's rules. ASAP7 has
+       one set of rules, so the three corners hold the same parasitics.
+   * - SDC
+     - ``sdc/adapt_top_{func,shift,mbist}.sdc``, and the same for the lane
+     - the mode's constraints as read after the clock tree, with propagated
+       clocks and every port delay taken from a register pin nearest the
+       mean clock arrival (``-reference_pin``). They name the level's own
+       pins and suit timing of the block's netlist with its SPEF.
+
+The Liberty views are written from ``views.sdc`` of each level, the
+functional mode without the slow library's driving cell on the inputs,
+because the timing model would otherwise count that cell into every input
+arc. The chip sets its own drivers.
+
+Outline and pins
+----------------
+
+The top is 179.28 x 496.8 um, with its origin at the lower left. Lane ``n``
+stands at x = 4.32 um and y = 60.48 (7 - n) um and is 170.64 x 51.84 um, with
+8.64 um channels between lanes and a 21.6 um strip of the top's own logic
+under the north edge. Every pin sits on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Placement
+   * - west
+     - ``smp_valid``, ``smp_window``, ``smp_soft``, ``smp_decision``
+     - 4,800
+     - M4 (2,744), M6 (2,056)
+     - lane ``n``'s slice faces lane ``n``, at the height of the lane pin it
+       feeds
+   * - east
+     - ``upd_valid``, ``upd_context``, ``upd_taps``
+     - 3,008
+     - M4
+     - lane ``n``'s slice faces lane ``n``, slot 0 northernmost within a lane
+   * - north
+     - ``axi_*``
+     - 120
+     - M5 (70), M7 (50)
+     - x = 2.1 to 87.7 um
+   * - north
+     - ``core_clk``
+     - 1
+     - M5
+     - x = 89.628 um, the middle of the edge
+   * - north
+     - ``cfg_clk_en``, ``core_rst_n``, ``cfg_rst_n``, ``tck``, ``tms``,
+       ``tdi``, ``tdo``, ``trst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - 86
+     - M5, M7
+     - x = 91.4 to 177.3 um
+
+The sample and update pins are placed at the height and on the layer of the
+lane pins, and every port has a ``BUFx2`` at its pin, so the equalizer's and
+the tap distribution's wires should meet them on the same tracks.
+
+Supply and bumps
+----------------
+
+``VDD`` and ``VSS`` are pins on M9 only: 28 vertical straps a rail, 2 um wide
+on a 6.4 um pitch and running the full height of the die, ``VSS`` from
+x = 0.6 um and ``VDD`` from x = 3.6 um. The grid below them (M8 and M9 meshes,
+M7 straps over the lanes, the lanes' M6 straps) was sized for the chip's bump
+array: bumps on a 50 um pitch over the whole block, 4 columns by 10 rows
+centred on the die (the first at x = 14.64 um and y = 23.4 um), ``VDD`` and
+``VSS`` alternating as a checkerboard with ``VDD`` at the lower left, each
+under a 16 um pad. That gives 20 bumps a rail. A different bump array, or
+bumps that stop short of the block, must be analysed again, because the drop
+figures below assume these bumps as the only sources.
+
+Routing over the block
+----------------------
+
+None of M1 to M9 is free. The top routes signals on M2 to M7, and M8 and M9
+carry the supply over the whole die, so the abstract blocks every metal layer
+over the whole outline. Only the Pad layer above M9 is left, for the bumps and
+their cuts onto the M9 straps. Chip-level wires must go round the block.
 
 Clocks
 ------
 
-``core_clk`` must be the equalizer's clock at 1.0625 GHz, from the same tree
-as the sample and update registers on either side. The block's own tree is
-balanced from its north pin. Every port budget counts from the mean clock
-arrival at the block's registers.
+.. list-table::
+   :header-rows: 1
 
-``cfg_clk_en`` must come from the clock controller that divides the AXI
-clock from ``core_clk``. It is high in the core cycle before each rising edge
-of the AXI clock. The block realigns its own phase to it within three core
-cycles, and keeps running at half rate if the input stops, so the AXI master
-must not issue transfers until the phase has been stable for three core
-cycles after reset. The AXI ports are timed against that divided clock with
-850 ps of external delay in each direction.
+   * - Pin
+     - Clock
+     - What the chip must give
+   * - ``core_clk``
+     - 1.0625 GHz (0.941 ns), 100 MHz in scan shift
+     - the equalizer's clock, from the same tree as the sample and update
+       registers on either side
+   * - ``cfg_clk_en``
+     - phase of the configuration clock, on ``core_clk``
+     - high in the core cycle before each rising edge of the 531.25 MHz
+       configuration clock that the chip's clock controller divides from
+       ``core_clk``
+   * - ``tck``
+     - up to 50 MHz, unrelated to the others
+     - the TAP clock
 
-``tck`` can run at up to 50 MHz and is unrelated to the other clocks.
+``core_clk`` enters at the middle of the north edge, and the block's own tree
+runs from there to the lanes and the top's registers. The mean clock arrival
+at the top's registers, which every port budget counts from, is 584 ps after
+the pin at SS and 336 ps at FF in the final database's arrival report. The lanes' registers are clocked about 40 ps
+ahead of it. The Liberty views carry the clock tree delays, and the chip's
+tree must bring the equalizer's and the tap distribution's registers to that
+arrival.
 
-Resets and bring-up
--------------------
+The configuration clock is made inside the block by clock gates on
+``core_clk``, so it shares the core tree and the two domains exchange data
+directly. ``cfg_clk_en`` is captured in an ordinary register on ``core_clk``,
+and the block keeps its own divide-by-two phase, which it realigns to
+``cfg_clk_en`` within three core cycles. If the input stops or sticks, the
+phase runs on by itself, so the configuration clock never runs faster than
+half rate. The AXI master must run on the chip's divided clock, in phase with
+``cfg_clk_en``, and should not start a transfer until the phase has been
+steady for three core cycles after reset.
 
-The three resets can be asserted and released in any order and at any time,
-and each acts only on its own domain. A normal bring-up is:
+Resets
+------
+
+The three resets are active low, asynchronous at the pins and independent. They
+can be asserted and released in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - What it does alone
+   * - ``core_rst_n``
+     - lanes, statistics, schedules, table back end, BIST controller
+     - The lanes drop their samples and send no update while in reset.
+       Statistics clear, the schedules return to gear 0, a running BIST stops
+       and the adaptation enables clear. AXI accesses to any register but
+       ``ID``, ``CONTROL`` and ``STATUS`` return SLVERR. Table contents are
+       kept but should be reloaded. At least one core cycle low.
+   * - ``cfg_rst_n``
+     - AXI slave, registers, table front end
+     - Every AXI ready and valid output goes low at once and the access in
+       progress is dropped. All registers return to reset, which clears the
+       adaptation enables. At least two core cycles low.
+   * - ``trst_n``
+     - test access port
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, and its BIST
+       request drops. A BIST already accepted runs to its end.
+
+``core_rst_n`` and ``cfg_rst_n`` each pass a synchronizer, so the block
+leaves reset two to three core edges after the pin rises, and each lane one
+core cycle after that. A normal bring-up is:
 
 1. Release ``cfg_rst_n`` and ``core_rst_n`` with ``core_clk`` and
    ``cfg_clk_en`` running.
 2. Poll ``STATUS`` until the core-in-reset bit is 0.
-3. Write all 256 groups of every lane through the table registers. The macros
-   power up with unknown contents, and a BIST leaves them at zero.
-4. Set ``SPAN`` and the four ``GEAR`` registers of each lane.
-5. Set the adaptation enable bits in ``CONTROL``.
+3. Write all 256 groups of every lane through the table registers, since the
+   macros power up with unknown contents.
+4. Set ``SPAN`` and the four ``GEAR`` registers of each lane, then the
+   adaptation enables in ``CONTROL``.
 
-From then on the update port carries every written group. The equalizer must
-take each update when ``upd_valid`` is high, since the port has no
-backpressure.
+From then on the update port carries every written group, and the tap
+distribution must take each one while ``upd_valid`` is high, because the port
+has no backpressure. The registers are in the interface specification.
 
-Test
-----
-
-In scan shift, ``test_mode`` is high and ``core_clk`` runs at up to 100 MHz.
-Each lane has four chains and the top six, on ``scan_in[37:0]`` and
-``scan_out[37:0]``. Chains invert, because ASAP7's scan flop has only an
-inverted output, so a pattern generator must use the netlist. Memory BIST can
-be started from AXI or from the TAP and takes about 640 core cycles.
-
-Power
+Modes
 -----
 
-The supply comes from the chip's bump array at a 50 um pitch over the whole
-block, VDD and VSS alternating. The grid on M8 and M9 is designed for bumps on
-that array. The requirement is a static drop within 3% of the supply at 1.25
-times the virus power. The README gives the figure measured so far and the run
-that measured it.
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Set by
+   * - functional (``func``)
+     - 0
+     - 0
+     - the pins
+   * - scan shift (``shift``)
+     - 1
+     - 1 to shift, 0 to capture
+     - the pins, with ``core_clk`` at up to 100 MHz and the clock gates
+       transparent
+   * - memory BIST (``mbist``)
+     - 0
+     - 0
+     - a write of 1 to ``BIST_CONTROL`` over AXI or ``BIST_START`` over the
+       TAP. The run takes about 640 core cycles and leaves the macros at
+       zero.
+
+There are 38 scan chains, four a lane and six in the top, on
+``scan_in[37:0]`` and ``scan_out[37:0]``. They invert, because ASAP7's scan
+flop has only an inverted output, so patterns must come from the netlist.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the top's registers. Each input
+is driven as by a ``BUFx4_ASAP7_75t_R`` and each output sees 4 fF. The
+external part of every path may be as short as 0 ps, since the block meets
+hold on its own side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``smp_*``
+     - ``core_clk``
+     - 380
+     -
+   * - ``upd_*``
+     - ``core_clk``
+     -
+     - 470
+   * - ``axi_*``
+     - configuration clock
+     - 850
+     - 850
+   * - ``cfg_clk_en``
+     - ``core_clk``
+     - 380
+     -
+   * - ``tms``, ``tdi``, ``trst_n``, ``tdo``
+     - ``tck``
+     - 8,000
+     - 8,000
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk`` in shift
+     - 8,000
+     - 8,000
+
+The sample budget assumes that the equalizer datapath abuts the west edge.
+Its sample registers are clocked at the block's mean arrival and reach the pins
+within 380 ps, clock to output and wire together, which leaves the block 531
+ps less setup to its first register. The update budget assumes that the tap
+distribution spans the lane. It gets 470 ps from the clock edge at the block's
+registers to the setup of its own registers, so it must buffer each update
+pin near the edge and carry the taps across the lane in that time. The
+block's sample pin to update pin latency is 6 core cycles. ``core_rst_n`` and
+``cfg_rst_n`` have no budget. They are asynchronous and bounded inside the
+block.
+
+Estimates and open items
+------------------------
+
+The register-file macros have a typical-only Liberty view, derated by 10%
+in timing, and are taken at the specification's 1.2 mW each at full rate for
+power and drop. Every figure that involves them is an estimate, which includes
+the timing views of both levels and all drop figures.
+
+``make ir-report`` sums the drop of both levels from the whole sign-off runs
+(``runs/lane_signoff_pass.rst`` and ``runs/top_signoff_second_full.rst``) and
+writes ``build/handoff/ir_report.rst`` with a drop map. At virus power the
+worst lane cell reads 1.74% of the 0.7 V supply on ``VDD`` in ``u_lane7``
+(2.18% at 1.25 times, against 3%). The same cell is the lane's worst clock
+buffer (``clkbuf_leaf_2_core_clk``), so the clock buffer target of 2% at
+1.25 times is missed there. The top's own clock buffers and gates read at
+most 0.96% (1.20% at 1.25 times). The top's analysis draws each lane's
+current from one node at the lane's centre.
+
+The design is not signed off. Flat timing across the hierarchy misses hold
+at FF by 1.0 ps at one sample input of ``u_lane0``, and the skew through the
+hierarchy is 103.5 ps at SS against 100 ps. The README's table of targets
+gives the current figures, and ``signoff/pending`` lists every open item.

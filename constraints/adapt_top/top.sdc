@@ -1,5 +1,7 @@
-# Top level, shared by the mode files, which set mode (func, shift or mbist).
-# Times in ps, loads in fF.
+# Top level, shared by the mode files, which set mode (func, shift or mbist)
+# and may set drivers 0 for the timing views. Times in ps, loads in fF.
+
+if {![info exists drivers]} { set drivers 1 }
 
 # Core clock
 if {$mode eq "shift"} {
@@ -47,7 +49,9 @@ switch $mode {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {$drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
