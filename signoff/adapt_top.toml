@@ -2,9 +2,10 @@
 include = "signoff/adapt_top.limits.toml"
 design = "design.json"
 
-# The timing audits go through the 8,000 sample and update ports one at a
-# time, about 100 a minute, which outlasts the default time-out of an hour.
-patience = 2
+# The timing audits trace each of the 7,923 port bits alone, before and after
+# the exceptions, at 0.35 to 0.6 s a bit with parasitics (a whole search of
+# the timing graph each time), so an audit takes 90 to 160 minutes.
+patience = 3
 
 # The layout stage whose DEF the layout checks read; -D stage=place runs the
 # netlist checks on the placed design before routing exists.
