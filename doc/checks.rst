@@ -282,9 +282,9 @@ Bad inputs
      - a layout folder without a routed top
      - "no routed top"
    * - ``ir-clock``
-     - ``tests/cases/checks/ir_r5``: a lane buffer at 0.3% under lane pins at
-       1.4%, with every level inside its own share
-     - 1.7% at a clock buffer
+     - the top's sign-off drop report with one top clock gate raised to 1.7%
+       and ``u_lane0``'s supply node to 1.2%, made by ``make_bad.py hot-clock``
+     - both over 2% at 1.25 times
    * - ``scan-shift``
      - the routed lane with ``SE`` and ``D`` swapped on one scan flop in the
        middle of chain 0, made by ``make_bad.py swap-pins``. The trace still

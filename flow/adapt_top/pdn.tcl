@@ -7,7 +7,8 @@ if {![info exists grid_only]} {
 }
 
 # Strap width, spacing and pitch (um) per layer, from the grid-only drop
-# analysis, which can try another set through TOP_STRAPS.
+# analysis, which can try another set through TOP_STRAPS. M7's pitch is the
+# nominal one, stretched over the lanes below.
 set straps {
     M7 {0.544 0.096 5.4}
     M8 {2.0 1.0 6.4}
@@ -30,8 +31,39 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh above the lanes
-foreach layer {M7 M8 M9} {
+# M7 pairs over the lanes
+# The drop analysis draws each lane's current where its M6 supply pins end
+# and at their middle, and 0.3% of the drop at a lane lay in those pins on the
+# way to the nearest M7 via. So the pitch is stretched to put a pair just
+# inside both lane edges and one over the middle, with as many pairs as the
+# nominal pitch gives. Each margin gets a pair of its own.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set lane_west $die_width
+set lane_east 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set lane_west [expr {min($lane_west, [[$inst getBBox] xMin] / double($dbu))}]
+        set lane_east [expr {max($lane_east, [[$inst getBBox] xMax] / double($dbu))}]
+    }
+}
+lassign [dict get $straps M7] width spacing pitch
+set pair [expr {2 * $width + $spacing}]
+set inset 0.048
+set span [expr {$lane_east - $lane_west - 2 * $inset - $pair}]
+set intervals [expr {int(ceil($span / $pitch))}]
+set m7_pitch [expr {floor(1000 * $span / $intervals) / 1000.0}]
+add_pdn_stripe -grid top -layer M7 -width $width -spacing $spacing -pitch $m7_pitch \
+    -offset [expr {$lane_west + $inset + $width / 2}] -number_of_straps [expr {$intervals + 1}]
+foreach edge [list 0.0 $lane_east] room [list $lane_west [expr {$die_width - $lane_east}]] {
+    add_pdn_stripe -grid top -layer M7 -width $width -spacing $spacing -pitch $pitch \
+        -offset [expr {$edge + ($room - $pair) / 2 + $width / 2}] -number_of_straps 1
+}
+puts [format "M7 pairs over the lanes: %d at %.3f um" [expr {$intervals + 1}] $m7_pitch]
+
+# M8 and M9 mesh
+foreach layer {M8 M9} {
     lassign [dict get $straps $layer] width spacing pitch
     add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing \
         -pitch $pitch -offset [expr {$pitch / 4.0}]

@@ -90,13 +90,14 @@ expect_failure = if $(1) > $(BAD)/$(2).log 2>&1; then cat $(BAD)/$(2).log; \
     echo "check $(2) passed its bad input"; status=1; else grep -E '^(FAIL|NOTE) ' $(BAD)/$(2).log; fi
 
 # The lane's routed views with one leaf clock net 200 times slower, and with
-# SE and D swapped on one scan flop
+# SE and D swapped on one scan flop. The top's drop reports with one clock gate
+# and one lane's supply node above their shares.
 bad_skew = $(call check_timer,$(CHECKS)/skew.tcl,$(BAD)/skew/lane.log,skew adapt_lane, \
     SKEW_SCOPE=lane CHECK_CORNER=ss LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
 bad_flat_timing = $(call check_timer,$(CHECKS)/flat_timing.tcl,$(BAD)/flat-timing/timing.log,flat-timing, \
     CHECK_MODE=func CHECK_CORNER=ss LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
-bad_ir_clock = python3 $(CHECKS)/ir_clock.py --lane-ir $(CHECK_CASES)/ir_r5/lane --top-ir $(CHECK_CASES)/ir_r5/top \
-    --lane-def $(CHECK_CASES)/ir_r5/lane.def --top-def $(CHECK_CASES)/ir_r5/top.def
+bad_ir_clock = python3 $(CHECKS)/ir_clock.py --lane-ir $(CHECK_SIGNOFF)/adapt_lane/ir --top-ir $(BAD)/ir-clock/top \
+    --top-def $(CHECK_SIGNOFF)/adapt_top/layout/final.def
 bad_scan_shift = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/scan/adapt_lane.v \
     --layout-log $(CHECK_LAYOUT)/adapt_lane/place.log --out $(BAD)/scan --jobs $(CHECK_THREADS)
 
@@ -108,6 +109,8 @@ checks-bad:
 	    && ln -sf $(abspath $(CHECK_LAYOUT)/adapt_lane/final.v) $(BAD)/layout/adapt_lane/final.v || status=1; \
 	$(call expect_failure,$(bad_skew),skew); \
 	$(call expect_failure,$(bad_flat_timing),flat-timing); \
+	python3 $(CHECKS)/make_bad.py hot-clock $(CHECK_SIGNOFF)/adapt_top/ir $(CHECK_SIGNOFF)/adapt_top/layout/final.def \
+	    $(BAD)/ir-clock/top || status=1; \
 	$(call expect_failure,$(bad_ir_clock),ir-clock); \
 	python3 $(CHECKS)/make_bad.py swap-pins $(CHECK_LAYOUT)/adapt_lane/final.v $(BAD)/scan/adapt_lane.v SE D \
 	    || status=1; \

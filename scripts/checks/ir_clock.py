@@ -1,4 +1,4 @@
-"""Static drop at the lanes' clock buffers and per lane instance, summed over the lane and the top grid."""
+"""Static drop at every clock buffer and per lane instance, summed over the lane and the top grid."""
 import argparse
 import math
 from pathlib import Path
@@ -7,8 +7,8 @@ from layout_files import CheckError, latest_stage, read_def, read_voltages, run,
 
 SUPPLY_V = 0.7
 RAILS = ("VDD", "VSS")
-CLOCK_BUFFER_PCT = 1.6
-INSTANCE_PCT = 2.4
+CLOCK_BUFFER_PCT = 2.0
+INSTANCE_PCT = 3.0
 SCALE = 1.25
 
 
@@ -52,13 +52,35 @@ def nearest(points, x, y):
     return min(points, key=lambda point: math.hypot(point[0] - x, point[1] - y))
 
 
+def worst_drops(names, rows, rail, report):
+    """Worst drop of each named cell; every cell must have a row."""
+    missing = sorted(name for name in names if name not in rows)
+    if missing:
+        raise CheckError(f"{rail}: {len(missing)} of {len(names)} clock cells have no row in {report}, "
+                         f"such as {missing[0]}")
+    return {name: max(point[2] for point in rows[name]) for name in names}
+
+
+def pct(volts):
+    return 100 * volts / SUPPLY_V
+
+
+def judge(item, worst, limit_pct, where):
+    """One verdict at virus power and one at 1.25 times, against the limit scaled to each."""
+    first = verdict(f"{item} at 1x", pct(worst) <= limit_pct / SCALE,
+                    f"{pct(worst):.2f}% of {SUPPLY_V} V at virus power, at most {limit_pct / SCALE:.2f}%, at {where}")
+    second = verdict(f"{item} at {SCALE}x", SCALE * pct(worst) <= limit_pct,
+                     f"{SCALE * pct(worst):.2f}% of {SUPPLY_V} V, at most {limit_pct:.0f}%, at {where}")
+    return first and second
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane-ir", default="build/signoff-full/adapt_lane/ir", help="folder of the lane's NET.voltage.csv")
     parser.add_argument("--top-ir", default="build/signoff-full/adapt_top/ir", help="folder of the top's NET.voltage.csv")
     parser.add_argument("--layout", default="build/layout", help="layout folder with one folder a level")
     parser.add_argument("--lane-def", help="routed lane DEF (default: the sign-off run's, else the layout's latest)")
-    parser.add_argument("--top-def", help="top DEF with the lanes placed (default: the sign-off run's, else the layout's latest)")
+    parser.add_argument("--top-def", help="routed top DEF (default: the sign-off run's, else the layout's latest)")
     arguments = parser.parse_args()
 
     # The DEF that each sign-off run exported goes with its drop report.
@@ -70,69 +92,70 @@ def main():
 
     lane_def = level_def(arguments.lane_def, arguments.lane_ir, "adapt_lane")
     top_def = level_def(arguments.top_def, arguments.top_ir, "adapt_top")
-    buffers = clock_buffers(lane_def)
+    lane_buffers = clock_buffers(lane_def)
     lane_voltages = {rail: read_voltages(Path(arguments.lane_ir) / f"{rail}.voltage.csv") for rail in RAILS}
 
     # The lane's own share, shown before the top's reports are needed
     for rail in RAILS:
         lane_rows = rows_by_instance(lane_voltages[rail], rail)
-        drops = {name: max(point[2] for point in lane_rows[name]) for name in buffers if name in lane_rows}
+        drops = {name: max(point[2] for point in lane_rows[name]) for name in lane_buffers if name in lane_rows}
         if drops:
             name = max(drops, key=drops.get)
-            print(f"NOTE ir-clock lane {rail}: {100 * drops[name] / SUPPLY_V:.2f}% at clock buffer {name}, "
-                  f"{100 * max(point[2] for points in lane_rows.values() for point in points) / SUPPLY_V:.2f}% "
-                  f"worst in the lane")
+            print(f"NOTE ir-clock lane {rail}: {pct(drops[name]):.2f}% at clock buffer {name}, "
+                  f"{pct(max(point[2] for points in lane_rows.values() for point in points)):.2f}% worst in the lane")
 
     top_voltages = {rail: read_voltages(Path(arguments.top_ir) / f"{rail}.voltage.csv") for rail in RAILS}
     lanes = lane_placements(top_def, "adapt_lane")
+    top_buffers = clock_buffers(top_def)
 
-    worst_buffer = (-1.0, "")
+    worst_lane_buffer = (-1.0, "")
+    worst_top_buffer = (-1.0, "")
     worst_instance = (-1.0, "")
-    notes = set()
     for rail in RAILS:
         lane_rows = rows_by_instance(lane_voltages[rail], rail)
         top_rows = rows_by_instance(top_voltages[rail], rail)
-        missing = sorted(name for name in buffers if name not in lane_rows)
-        if missing:
-            raise CheckError(f"{rail}: {len(missing)} clock buffers have no row in the lane's drop report, "
-                             f"such as {missing[0]}")
+        lane_drops = worst_drops(lane_buffers, lane_rows, rail, "the lane's drop report")
         lane_worst = max(point[2] for points in lane_rows.values() for point in points)
+        top_report = Path(arguments.top_ir) / f"{rail}.voltage.csv"
+
+        # Top clock cells: trunk, branches, gates and their buffers
+        top_drops = worst_drops(top_buffers, top_rows, rail, top_report)
+        top_name = max(top_drops, key=top_drops.get)
+        if top_drops[top_name] > worst_top_buffer[0]:
+            worst_top_buffer = (top_drops[top_name], f"{top_name} {rail}")
 
         for lane in lanes:
             points = top_rows.get(lane["name"])
             if not points:
-                raise CheckError(f"{rail}: {lane['name']} has no row in the top's drop report")
-            if len(points) == 1:
-                notes.add("the top's report has one node per lane instance and rail, which stands for all its pins")
+                raise CheckError(f"{rail}: {lane['name']} has no row in {top_report}")
 
             # Lane instance, both levels
-            total = lane_worst + max(point[2] for point in points)
-            if total > worst_instance[0]:
-                worst_instance = (total, f"{lane['name']} {rail}: lane {100 * lane_worst / SUPPLY_V:.2f}% "
-                                         f"+ top {100 * (total - lane_worst) / SUPPLY_V:.2f}%")
+            top_drop = max(point[2] for point in points)
+            if lane_worst + top_drop > worst_instance[0]:
+                worst_instance = (lane_worst + top_drop, f"{lane['name']} {rail}: lane {pct(lane_worst):.2f}% "
+                                                         f"+ top {pct(top_drop):.2f}%")
 
-            # Clock buffers, with the top's drop at the lane pin nearest each
-            for name, place in buffers.items():
-                lane_drop = max(point[2] for point in lane_rows[name])
-                x, y = lane["x"] + place["x"], lane["y"] + place["y"]
-                top_drop = nearest(points, x, y)[2]
-                if lane_drop + top_drop > worst_buffer[0]:
-                    worst_buffer = (lane_drop + top_drop,
-                                    f"{lane['name']}/{name} {rail}: lane {100 * lane_drop / SUPPLY_V:.2f}% "
-                                    f"+ top {100 * top_drop / SUPPLY_V:.2f}%")
+            # Lane clock buffers, each with the top's drop at the lane's supply
+            # node nearest to it
+            for name, place in lane_buffers.items():
+                top_drop = nearest(points, lane["x"] + place["x"], lane["y"] + place["y"])[2]
+                total = lane_drops[name] + top_drop
+                if total > worst_lane_buffer[0]:
+                    worst_lane_buffer = (total, f"{lane['name']}/{name} {rail}: lane {pct(lane_drops[name]):.2f}% "
+                                                f"+ top {pct(top_drop):.2f}%")
 
-    buffer_pct = 100 * worst_buffer[0] / SUPPLY_V
-    instance_pct = 100 * worst_instance[0] / SUPPLY_V
-    for note in sorted(notes):
-        print(f"NOTE ir-clock: {note}")
-    first = verdict("ir-clock buffers", buffer_pct <= CLOCK_BUFFER_PCT,
-                    f"{buffer_pct:.2f}% of {SUPPLY_V} V at virus power ({SCALE * buffer_pct:.2f}% at {SCALE}x, "
-                    f"at most {SCALE * CLOCK_BUFFER_PCT:.0f}%), worst of {len(buffers)} clock buffers in 8 lanes, "
-                    f"at {worst_buffer[1]}")
-    second = verdict("ir-clock instances", instance_pct <= INSTANCE_PCT,
-                     f"{instance_pct:.2f}% at virus power ({SCALE * instance_pct:.2f}% at {SCALE}x, at most "
-                     f"{SCALE * INSTANCE_PCT:.0f}%), worst lane instance {worst_instance[1]}")
-    return first and second
+        # Sign-off's top report stands for a lane by one node a rail, joined to
+        # every lane supply pin, so every buffer of a lane reads the same top drop.
+        nodes = "/".join(str(count) for count in sorted({len(top_rows[lane["name"]]) for lane in lanes}))
+        print(f"NOTE ir-clock top {rail}: {nodes} node for each lane instance in the top's report, "
+              f"{pct(top_drops[top_name]):.2f}% worst at the top's own clock cells ({top_name})")
+
+    lane_passed = judge(f"ir-clock lane buffers ({len(lane_buffers)} in each of 8 lanes)", worst_lane_buffer[0],
+                        CLOCK_BUFFER_PCT, worst_lane_buffer[1])
+    top_passed = judge(f"ir-clock top buffers ({len(top_buffers)} clock cells of the top)", worst_top_buffer[0],
+                       CLOCK_BUFFER_PCT, worst_top_buffer[1])
+    instance_passed = judge("ir-clock instances", worst_instance[0], INSTANCE_PCT, worst_instance[1])
+    return lane_passed and top_passed and instance_passed
 
 
 if __name__ == "__main__":

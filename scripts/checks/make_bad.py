@@ -1,7 +1,9 @@
-"""Spoiled copies of the lane's routed views, for the checks' failing runs.
+"""Spoiled copies of routed views and drop reports, for the checks' failing runs.
 
 slow-clock SPEF OUT: one leaf clock net of the SPEF gets 200 times its resistance.
 swap-pins NETLIST OUT PIN PIN: the two pins of the middle scan flop of chain 0 swap their nets.
+hot-clock IR DEF OUT: the top's drop reports with one clock gate of the top at 1.7% on VDD and
+    u_lane0's supply node at 1.2%, each more than its share.
 """
 import re
 import sys
@@ -41,6 +43,32 @@ def swap_pins(source, target, first, second):
     print(f"{target}: {name} has {first} and {second} swapped")
 
 
+def hot_clock(reports, def_path, target):
+    sys.path.insert(0, str(Path(__file__).parent))
+    from layout_files import read_def
+
+    _, _, nets = read_def(def_path, nets=True)
+    gates = sorted(instance for net in nets if net["use"] == "CLOCK"
+                   for instance, pin in net["connections"] if pin == "GCLK")
+    if not gates:
+        sys.exit(f"{def_path}: no clock gate")
+    raised = {gates[0]: 0.7 * (1 - 0.017), "u_lane0": 0.7 * (1 - 0.012)}
+    Path(target).mkdir(parents=True, exist_ok=True)
+    for rail in ("VDD", "VSS"):
+        lines = (Path(reports) / f"{rail}.voltage.csv").read_text().splitlines(keepends=True)
+        found = set()
+        for index, line in enumerate(lines):
+            fields = line.split(",")
+            if rail == "VDD" and fields[0] in raised and fields[1] == rail:
+                fields[-1] = f"{raised[fields[0]]:.6f}\n"
+                lines[index] = ",".join(fields)
+                found.add(fields[0])
+        if rail == "VDD" and found != set(raised):
+            sys.exit(f"{reports}/{rail}.voltage.csv: no row for {sorted(set(raised) - found)}")
+        (Path(target) / f"{rail}.voltage.csv").write_text("".join(lines))
+    print(f"{target}: {gates[0]} at 1.7% and u_lane0 at 1.2% on VDD")
+
+
 if __name__ == "__main__":
     action, *words = sys.argv[1:]
     Path(words[1]).parent.mkdir(parents=True, exist_ok=True)
@@ -48,5 +76,7 @@ if __name__ == "__main__":
         slow_clock(*words)
     elif action == "swap-pins":
         swap_pins(*words)
+    elif action == "hot-clock":
+        hot_clock(*words)
     else:
         sys.exit(__doc__)
