@@ -15,9 +15,15 @@ if {[info exists stage_input]} {
 
 # Constraints of the functional mode. scan_en is left free, so that its paths
 # into the SE pins, which only the shift mode times, get hold repair as well.
+#
+# At the top, the sample inputs are launched against registers of other lanes,
+# with no common clock path, and flat timing reads their hold up to 15 ps
+# worse than the lane alone. Their hold is repaired against an early input
+# delay of -15 ps to keep that margin.
 proc read_constraints {} {
     read_sdc constraints/adapt_lane/func.sdc
     unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}$::core -min -15 [get_ports smp_*]
 }
 read_constraints
 source flow/common/rc.tcl

@@ -92,17 +92,20 @@ foreach port {scan_en test_mode} {
 }
 
 # Shift-mode hold
-# The functional constraints hold scan_en and test_mode at 0, so no repair
-# has seen the paths from the scan inputs into the chains. Under the shift
-# constraints one scan input missed hold by 14 ps at FF. repair_timing padded
-# 1,437 paths for it, so each missing endpoint gets buffers in front of its
-# pin instead, one at a time, until it meets hold by 2 ps.
+# The functional constraints hold scan_en and test_mode at 0 and time the AXI
+# inputs against cfg_clk, so no repair has seen the shift mode's paths from the
+# scan and AXI inputs. Under the shift constraints one scan input missed hold
+# by 14 ps at FF, and about 50 AXI register inputs have under 8 ps.
+# repair_timing padded 1,437 paths for them, so each endpoint gets a buffer in
+# front of its pin instead, one at a time, until all meet hold by 8 ps.
+# Sign-off's extraction reads shift hold at FF up to 2.9 ps worse than this
+# session.
 read_sdc constraints/adapt_top/shift.sdc
 set_propagated_clock [all_clocks]
 set delay_buffers 0
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 100} {incr round} {
     set path [lindex [find_timing_paths -path_delay min -corner ff -group_path_count 1 -sort_by_slack] 0]
-    if {[get_property $path slack] >= 2.0} {
+    if {[get_property $path slack] >= 8.0} {
         break
     }
     set pin [get_property $path endpoint]
