@@ -10,8 +10,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
-# Mean register latency inside the routed lane at SS, from its clock pin
-set lane_latency [expr {[info exists ::env(LANE_LATENCY)] ? $::env(LANE_LATENCY) : 206.0}]
+# Mean register latency inside the routed lane at SS, from its clock pin, as
+# the hierarchy read flat gives it. The lane's own reports give 210 ps, but
+# those count the driving cell that its constraints put on the clock port,
+# where the top drives the pin from a leaf buffer 4 um away.
+set lane_latency [expr {[info exists ::env(LANE_LATENCY)] ? $::env(LANE_LATENCY) : 193.0}]
 
 # The top's registers are clocked this much after the lanes' mean register
 # arrival. The sample inputs are timed from the top's mean arrival into lane
@@ -254,8 +257,8 @@ set_propagated_clock [all_clocks]
 
 # Tuning
 # Each round brings every lane pin to the latest pin among the leaves with a
-# single stage, and each branch's mean register arrival to that time plus
-# lane_latency and top_lag, at SS. A stage's delay is taken from the last
+# single stage, and each branch's mean register arrival to the mean lane pin
+# plus lane_latency and top_lag, at SS. A stage's delay is taken from the last
 # change of each chain.
 proc branch_registers {branch} {
     global gate_sinks branch_sinks
@@ -285,9 +288,11 @@ for {set round 1} {$round <= 6} {incr round} {
     set times [chain_times]
     set pin_target 0.0
     set fallback 0.0
+    set pin_sum 0.0
     foreach lane {0 1 2 3 4 5 6 7} {
         set time [dict get $times clock_lane$lane]
         set fallback [expr {max($fallback, $time)}]
+        set pin_sum [expr {$pin_sum + $time}]
         if {[dict get $chains clock_lane$lane stages] == 1} {
             set pin_target [expr {max($pin_target, $time)}]
         }
@@ -295,9 +300,10 @@ for {set round 1} {$round <= 6} {incr round} {
     if {$pin_target == 0.0} {
         set pin_target $fallback
     }
+    set register_target [expr {$pin_sum / 8 + $lane_latency + $top_lag}]
     set changed 0
     dict for {name time} $times {
-        set target [expr {[string match clock_lane* $name] ? $pin_target : $pin_target + $lane_latency + $top_lag}]
+        set target [expr {[string match clock_lane* $name] ? $pin_target : $register_target}]
         set length [dict get $chains $name stages]
         if {[info exists last_times] && [dict get $last_length $name] != $length} {
             set measured [expr {($time - [dict get $last_times $name]) / ($length - [dict get $last_length $name])}]
@@ -317,6 +323,40 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     global_connect
     detailed_placement
+}
+
+# Fine tuning
+# A chain stage moves a branch by 25 to 35 ps, so a branch can end up to half
+# a stage late, and the latest branch sets the skew through the hierarchy. A
+# late branch has some of its stages swapped for the low-Vt buffer of the same
+# size, whose gain is measured first on one stage of every chain.
+set fast_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set slow_cell [[ord::get_db] findMaster $chain_cell]
+set branch_chains [lsearch -all -inline [dict keys $chains] clock_branch_*]
+set times [chain_times]
+foreach name $branch_chains {
+    [lindex [dict get $chains $name insts] 0] swapMaster $fast_cell
+}
+set fast_times [chain_times]
+foreach name $branch_chains {
+    set gain [expr {[dict get $times $name] - [dict get $fast_times $name]}]
+    set late [expr {[dict get $times $name] - $register_target}]
+    set stages [dict get $chains $name stages]
+    set count [expr {$gain > 1.0 ? min($stages, max(0, round($late / $gain))) : 0}]
+    set index 0
+    foreach inst [dict get $chains $name insts] {
+        $inst swapMaster [expr {$index < $count ? $fast_cell : $slow_cell}]
+        incr index
+    }
+    puts [format "Fine %-52s %6.1f target %6.1f gain %5.1f low-Vt stages %d of %d" \
+        $name [dict get $times $name] $register_target $gain $count $stages]
+}
+global_connect
+detailed_placement
+dict for {name time} [chain_times] {
+    if {[string match clock_branch_* $name]} {
+        puts [format "Tuned %-52s %6.1f target %6.1f" $name $time $register_target]
+    }
 }
 
 # Small trees
@@ -348,6 +388,41 @@ foreach net [$block getNets] {
         }
     }
 }
+
+# Sample input hold
+# A sample input short of hold at FF gets a hold buffer in place of its port
+# buffer, of the same width, because the margins take no other cell and hold
+# buffers in the channels overflowed the global route at the lanes' west edges.
+# The limit is 20 ps, where the repair keeps 10, because the lanes' timing
+# views read these paths about 15 ps better than the hierarchy read flat.
+set hold_cell [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
+set sample_hold_limit [expr {[info exists ::env(SAMPLE_HOLD_LIMIT)] ? $::env(SAMPLE_HOLD_LIMIT) : 20.0}]
+set swapped 0
+set sample_ports 0
+foreach bterm [$block getBTerms] {
+    if {![string match smp_* [$bterm getName]]} {
+        continue
+    }
+    incr sample_ports
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
+            continue
+        }
+        set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+        if {![string is double -strict $slack]} {
+            error "no hold slack at [$inst getName]/Y"
+        }
+        if {$slack < $sample_hold_limit} {
+            $inst setDoNotTouch 0
+            $inst swapMaster $hold_cell
+            $inst setDoNotTouch 1
+            incr swapped
+        }
+    }
+}
+puts "Sample inputs: $sample_ports, port buffers swapped for hold buffers: $swapped"
+estimate_parasitics -placement
 
 # Repair at SS and FF
 repair_design
