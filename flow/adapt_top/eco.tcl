@@ -105,19 +105,19 @@ set_propagated_clock [all_clocks]
 
 # Shift-mode inputs read flat
 # Flat timing takes the port delays against the mean clock arrival over every
-# register, lanes included, which lies about 34 ps before the mean of the
-# top's own registers (their 40 ps lag, with 5,073 of the 34,529 registers in
-# the top). So the scan inputs are padded after their port buffers until
-# their shift-mode hold here is 34 ps over the endpoint target below. The AXI
-# inputs are not, because the same pad is about 90 ps at SS, and their
-# functional setup has 91 ps. The sample inputs end in the lanes, which keep
-# that margin themselves.
-set flat_offset 34.0
+# register, lanes included, which lies before the mean of the top's own
+# registers, since those run 40 ps after the lanes'. On the layout of commit
+# 3f8213c it read the shift-mode hold of the AXI inputs 17 ps worse than this
+# session. So the AXI and scan inputs are padded after their port buffers
+# until their shift-mode hold here is 20 ps over the endpoint target below.
+# One pad costs the AXI inputs about 30 ps of their 91 ps of functional setup
+# at SS. The sample inputs end in the lanes, which keep that margin themselves.
+set flat_offset 20.0
 set hold_target 8.0
 set port_pads 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {$name ne "scan_en" && ![string match scan_in* $name]} {
+    if {$name ne "scan_en" && ![string match scan_in* $name] && ![string match axi_* $name]} {
         continue
     }
     set head ""
@@ -146,7 +146,7 @@ foreach bterm [$block getBTerms] {
         incr port_pads
     }
 }
-puts "Shift-mode scan inputs: $port_pads delay buffers after the port buffers"
+puts "Shift-mode AXI and scan inputs: $port_pads delay buffers after the port buffers"
 
 set delay_buffers 0
 for {set round 0} {$round < 100} {incr round} {
