@@ -10,6 +10,12 @@ and exits non-zero on any failure. A missing input, a report without the
 section we expect, a line we cannot parse or a crash is a failure too, so a
 check that cannot run yet says so in its ``FAIL`` line.
 
+The top's sign-off configuration sets ``patience = 3``, which gives its
+timing audits three hours. They trace each of the 7,923 port bits alone, once
+without and once with the path exceptions, and each trace searches the whole
+timing graph, 0.35 to 0.6 s a bit with parasitics, so an audit takes 90 to
+160 minutes (run record: top: run time of the timing audits).
+
 The targets come from ``scripts/checks/checks.mk``, which the Makefile
 includes. Outputs and logs go to ``build/checks``.
 
@@ -39,7 +45,7 @@ includes. Outputs and logs go to ``build/checks``.
      - routed netlists and SPEF of both levels
    * - ``ir-clock``
      - drop at the lanes' clock buffers and per lane instance, both levels
-       summed
+       summed, and at the top's own clock cells
      - 1.6% at clock buffers, 2.4% per instance, at virus power
      - sign-off's drop reports of both levels and the two DEFs
    * - ``scan-shift``
@@ -173,19 +179,23 @@ with a supply of 0.7 V:
   the lane's DEF), the lane's own drop at that buffer plus the top's drop at
   the lane supply node nearest to it, for each of the eight instances and both
   rails;
+* for every clock cell of the top (trunk, branch chains, clock gates and
+  their buffers, every cell that drives a clock net in the top's DEF), the
+  top's own drop;
 * for every lane instance, the lane's worst drop plus the top's worst drop at
   that instance's supply pins.
 
-For example, a lane buffer at 0.3% under lane pins at 1.4% sums to 1.7%, over
-the 1.6% limit, although each level meets its own share. The clock buffers
-and the lanes' places come from the DEF that each sign-off run exported, so
-they match its drop report, and the lanes must be placed in R0. The lane's
-own figures are printed first, so they show even while the top has no
-report. If the top's report gives one node per lane
-instance and rail, that node stands for every pin of the instance, and the
-script prints a note. The check fails until both levels have a sign-off run
-with a drop analysis. The top's own clock buffers are judged by sign-off
-against the top grid's limit and are not repeated here.
+Each figure is judged at virus power and at 1.25 times. For example, a lane
+buffer at 0.3% under lane pins at 1.4% sums to 1.7%, over the 1.6% limit,
+although each level meets its own share. The clock cells and the lanes'
+places come from the DEF that each sign-off run exported, so they match its
+drop report, and the lanes must be placed in R0. Every clock cell must have
+a row in its level's report. The lane's own figures are printed first, so
+they show even while the top has no report. Sign-off's top report gives one
+node per lane instance and rail, which stands for every pin of the instance,
+so every clock buffer of a lane reads the same top drop. The script prints
+the number of nodes it found. The check fails until both levels have a
+sign-off run with a drop analysis.
 
 Scan shift
 ----------
@@ -298,8 +308,7 @@ Bad inputs
 What the checks leave out
 -------------------------
 
-The skew run uses the ``func`` constraints only. The
-drop check trusts sign-off's voltage files and the lanes' R0 placement, and
-does not judge the top's own clock buffers. The scan simulation has no
-timing. The four-state run only resets and idles the design, so an output
+The skew run uses the ``func`` constraints only. The drop check trusts
+sign-off's voltage files and the lanes' R0 placement. The scan simulation has
+no timing. The four-state run only resets and idles the design, so an output
 that turns unknown under traffic is left to the bench.

@@ -6,9 +6,11 @@ the core clock has a period of 941 ps. The constraints live in
 ``constraints/adapt_lane`` and ``constraints/adapt_top``. Each level has one
 shared file (``lane.sdc``, ``top.sdc``) arranged by clock and interface, and a
 small file per mode (``func.sdc``, ``shift.sdc``, ``mbist.sdc``) that sets the
-mode and reads it. The lane also has ``views.sdc``, the functional mode without
-input drivers, from which its timing views are written. Times are in ps and loads
-in fF, as the kit's Liberty has them.
+mode and reads it. Each level also has ``views.sdc``, the functional mode
+without input drivers, from which its timing views are written. It sets
+``drivers`` to 0 before it reads the shared file, because a timing view would
+otherwise count the driving cell into every input arc. Times are in ps and
+loads in fF, as the kit's Liberty has them.
 
 Clocks
 ------
@@ -72,7 +74,13 @@ Top port budgets
 ----------------
 
 Budgets count from the mean clock arrival at the registers, with a
-``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output.
+``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output. Each
+bus is named whole in one ``get_ports`` (``smp_window``, ``axi_wdata``),
+never by a pattern with a direction filter. The bits of a bus are then
+constrained alike, and the early sign-off run traces an input bus as one
+group. The whole run still traces every port bit alone, which takes its
+timing audits 90 to 160 minutes (run record: top: run time of the timing
+audits).
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +167,15 @@ clock to output and route to the pin. The scan ports get the top's 8 ns plus
      - 8,500 in shift, else 550
      - top 8,000 plus 500
 
-These budgets hold only while the top balances its strip's registers with the
-lanes' register arrival, as the clock plan requires. The sum of the two levels is
-checked on flat timing, not here.
+These budgets hold only while the top clocks its own registers close to the
+lanes' register arrival, 40 ps after it as the clock plan sets. The sum of
+the two levels is checked on flat timing, not here.
+
+The lane's constraints keep a minimum input delay of 0 on the sample inputs.
+Its layout flow alone repairs their hold against an early input delay of
+-15 ps (``flow/adapt_lane/setup.tcl``), because in flat timing a sample input
+is launched from a register of another lane and reads up to 15 ps less hold
+than the lane alone.
 
 Exceptions
 ----------

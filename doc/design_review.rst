@@ -50,14 +50,19 @@ First review
      - high
      - The M7, M8 and M9 straps are sized from a grid-only IR analysis of the
        top with an estimated current map before the top floorplan is fixed.
-     - Run record of the grid-only IR analysis in runs/
+       The analysis now models the real floorplan and the lane's abstract,
+       and the M7 pairs stand at both edges and the middle of every lane,
+       where sign-off draws the lane's current.
+     - Run records of the grid-only IR analysis and of the top's drop at the
+       lanes' clock buffers in runs/, and sign-off's drop check of the top
    * - R5
      - A lane clock buffer's own drop plus the top's drop at the lane pins
        exceeds the clock-buffer limit while both levels meet their shares.
      - high
      - A separate split for the clock network: 1.1% in the top grid and 0.5%
        inside a lane, at virus power.
-     - The clock-buffer IR script, summing both levels for every buffer
+     - The clock-buffer IR script (``make ir-clock``), summing both levels
+       for every lane clock buffer and judging the top's own clock cells
    * - R6
      - Turned macros put their M4 stripes parallel to M5, so M5 straps reach
        no supply pin, and an M5 strap over the pin row blocks the pins.

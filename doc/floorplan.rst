@@ -134,7 +134,7 @@ placed there.
      - along the whole edge
    * - east
      - ``upd_*`` (376)
-     - M4, M6
+     - M4
      - in slot order, slot 0 at the north end, each slot as ``upd_valid``,
        ``upd_context``, ``upd_taps``
    * - north
@@ -295,9 +295,9 @@ stay on:
 * The strip is 21.6 um (80 rows), which gives 8 x 51.84 + 7 x 8.64 + 21.6 =
   496.8 um.
 
-The grid-only drop analysis sized the straps on the plan's die of 178.64 x
-480.72 um. The real die is 3.7% larger, with the same bump pitch, so its
-figures still hold as estimates until the placed top is analysed.
+The top grid was first sized on the plan's die of 178.64 x 480.72 um. The
+grid-only analysis now builds this floorplan instead (see the top power
+grid below).
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +331,7 @@ stand every 25 um with end caps on every row piece.
        lane ``n``'s ports face lane ``n``
    * - east
      - ``upd_*`` (3,008)
-     - M4, M6
+     - M4
      - each facing the lane pin that drives it
    * - north
      - ``core_clk``
@@ -425,10 +425,10 @@ Top power grid
 --------------
 
 The top has its own rows in the strip, the channels and the margins, with the
-lane's rails and M5 and M6 straps, which stop at the lanes' blockages. M7 straps run over the whole die and land
-on the lanes' M6 pins, and M8 and M9 meshes carry the current from the bumps.
-Bumps stand on a 50 um checkerboard (VDD and VSS alternating), modelled as the
-M9 strap points under a 16 um pad.
+lane's rails and M5 and M6 straps, which stop at the lanes' blockages. M7
+straps run over the whole die and land on the lanes' M6 pins, and M8 and M9
+meshes carry the current from the bumps. Bumps stand on a 50 um checkerboard
+(VDD and VSS alternating), modelled as the M9 strap points under a 16 um pad.
 The sign-off configuration takes those points as its supply sources, written
 from the routed DEF by ``flow/adapt_top/bumps.py``: points every 4 um along
 each M9 strap of the bump's net inside its pad, 200 for each rail.
@@ -444,8 +444,8 @@ each M9 strap of the bump's net inside its pad, 200 for each rail.
    * - M7
      - 0.544
      - 0.096
-     - 5.4
-     - 20%
+     - 5.292 over the lanes, one pair in each margin
+     - 21%
    * - M8
      - 2.0
      - 1.0
@@ -460,24 +460,44 @@ each M9 strap of the bump's net inside its pad, 200 for each rail.
 M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias 0.114 um, wider
 than the defaults, which break the via spacing rules.
 
+The M7 pitch of 5.4 um is stretched to 5.292 um over the lanes, so that 33
+pairs stand between the lane edges, one 0.048 um inside each edge and one
+over the middle. Each margin gets one pair of its own, centred in it.
+The reason is the way sign-off loads a lane. Its top analysis draws the
+lane's whole current where each M6 supply pin of the abstract ends and at the
+middle of that pin, so the current into a lane flows through a few M7
+columns only. With pairs every 5.4 um across the die, the nearest M7 via
+stood up to 1.9 um along the 0.288 um pin from those points, and about
+0.3% of the top's drop at ``u_lane7`` lay in that piece of lane pin (run
+record: top drop at the lanes' clock buffers).
+
 The lanes are joined by a grid of their own that only places M6 to M7 vias
 where the top's M7 straps cross the lanes' M6 supply pins. Every lane gets
-320 via arrays on each rail (10 M6 straps under 32 M7 straps), and the grid
+330 via arrays on each rail (10 M6 straps under 33 M7 pairs), and the grid
 stage fails if a lane's supply pin is on no net.
 
-The drop limit at virus power is 2.4% of the supply, shared as 0.8% inside a
-lane and 1.6% in the top grid, and at clock buffers 1.6%, shared as 1.1% in
-the top grid and 0.5% in a lane. Every lane pin feeds clock buffers, so the
-top grid is held to 1.1% at all lane pins. The straps were sized by a
-grid-only analysis of the top with an estimated current map, which reads
-0.75% at the lane pins and 1.23% in the strip (run record: top grid sized by a
-grid-only drop analysis). M7 is kept to a fifth of its tracks, because the
-top's buses to the lanes' north pins run on M7 over the lanes.
+The drop limit at virus power is shared between the levels as the plan's
+margins give it. The top grid may drop 1.6% at its own cells and 1.1% at
+every lane supply pin, because every lane pin feeds clock buffers. The
+straps were first sized by a grid-only analysis on the plan's die, with each
+lane cut into tiles that draw an estimated current map and each bump a whole
+pad held at the supply. That model read 0.75% at the lane pins (run record:
+top grid sized by a grid-only drop analysis), where sign-off's second whole
+run of the routed top read 1.23%. ``flow/adapt_top/ir_grid.tcl`` now builds the real
+floorplan, feeds the grid at sign-off's points along the M9 straps and
+places the lane's own abstract at sign-off's lane power (32.3 mW), and run
+by sign-off's engine it followed sign-off within 0.02% on the earlier grid.
+``IR_LANE_MODEL=tiles`` still cuts the lanes into tiles, which comes closer
+to the current of the real lane. A trial build of the top with the stretched
+M7 pitch read 0.93% (VDD) and 0.99% (VSS) at ``u_lane7``, and 1.05% and
+1.07% at worst in the top, in sign-off's drop check (same run record). M7
+is kept to about a fifth of its tracks, because the top's buses to the
+lanes' north pins run on M7 over the lanes.
 
 Top clock tree
 --------------
 
-The lanes' registers sit about 206 ps (SS) behind their clock pins, so the
+The lanes' registers sit about 193 ps (SS) behind their clock pins, so the
 top clocks the lane pins early and its own registers late. A trunk of our
 own runs from the north pin to the die centre and splits as a binary tree
 down the column of lane clock pins (x = 80.94 um). Its buffers stand in the
@@ -516,33 +536,63 @@ with the lane below their channel), and the registers behind each clock
 gate. The configuration and shadow gates stand at the middle of their own
 registers. Every branch starts on its lane's pair net with a chain of equal
 buffers, and the tree builder fans out the end of the chain or the gate's
-output. The chains are tuned a stage at a time until each branch's mean
-register arrival lies 40 ps after the lanes' mean register arrival (the lane
-pin plus 206 ps).
+output. The chains are tuned a stage at a time. The lane pins are brought
+to the latest of them, and each branch's mean register arrival to the mean of
+the eight lane pins plus the lane's latency of 193 ps plus a lag of 40 ps,
+all at SS.
+
+The lane's latency is taken as the hierarchy read flat gives it. The
+206 ps that the stage used before came from the lane's own reports, which
+count the ``BUFx4`` driving cell that the lane's constraints put on the
+clock port, where the top drives the pin from a leaf buffer 4 um away. Aimed
+at the latest lane pin plus 206 ps, the top's registers ran 61 ps after the
+lanes' instead of 40, and the skew through the hierarchy was 103.5 ps at SS
+on the layout of commit bdee479 (run record: top clock skew through the
+hierarchy).
+
+A chain stage moves a branch by 25 to 35 ps, so a branch can end up to half
+a stage late, and the latest branch sets the skew. After the stage counts
+settle, a late branch has some of its chain stages swapped for the low-Vt
+``BUFx4`` of the same size. The gain of one swapped stage is measured on
+every chain first (8.3 to 8.9 ps at SS in the trial below), and the number
+of stages swapped is the lateness over that gain.
 
 The 40 ps lag is there for hold. Sample inputs are timed from the top's mean
 arrival into lane pins whose clock paths share nothing with the top's
 registers below the pair drivers, and 5% OCV on those two paths costs their
 hold about 25 ps at FF. Level with the lanes, 2,600 of the 4,800 sample nets
-needed a hold buffer, and those could not stand in the margins. With the lag,
-the registers across the hierarchy still lie within about 80 ps, against the
-100 ps target.
+needed a hold buffer, and those could not stand in the margins. After the
+tuning, a sample input whose hold slack at FF is under 20 ps in the top's
+own timing gets its port buffer swapped for a hold buffer (``HB2xp67``) of
+the same width, so nothing new stands in the margins. The limit lies above
+the repair's 10 ps because the lanes' timing views read these paths about
+15 ps better than the hierarchy read flat. For the same reason the lane's
+own flow repairs its sample inputs against an early input delay of -15 ps
+(see the margins in the plan).
 
-.. list-table:: Top clock figures on estimated wires
+A trial of this clock stage on the layout of commit bdee479, with the top's
+flow parasitics and the lane's sign-off parasitics, read 70.1 ps of skew
+through the hierarchy at SS and 51.6 ps at FF, against the 100 ps target
+(same run record). Seven chain stages were swapped to low-Vt and 1,230 port
+buffers to hold buffers in that trial. The figures of the current layout
+are in the clock stage's log and the final stage's arrival report.
+
+.. list-table:: Flat clock arrivals at SS in that trial
    :header-rows: 1
 
    * - Figure
-     - SS
-     - FF
-   * - lane clock pins (ps)
-     - 350 to 360
-     - 206 to 214
-   * - top register branch means (ps)
-     - 591 to 621
-     - 344 to 362
-   * - top register mean less lane pin mean (ps)
-     - 248
-     - 142
+     - Arrival (ps)
+   * - lanes' registers, mean
+     - 523.5
+   * - top's registers, mean
+     - 557.8
+   * - earliest register (``u_lane7``)
+     - 495.8
+   * - latest register (a statistics shadow register)
+     - 565.9
+
+The top's registers ended 34 ps after the lanes' mean, a little under the
+40 ps aimed for, because the fine tuning only brings late branches forward.
 
 ``tck`` has its own small tree from its pin.
 
@@ -553,12 +603,20 @@ The routed top goes through one ECO stage (``flow/adapt_top/eco.tcl``)
 before its final database, for what the route stage cannot see. The scan
 outputs get buffers beside their ports. The clock stage moves the clock gates
 beside their registers, so every ``scan_en`` and ``test_mode`` load joins the
-tree buffer of its own band again. Scan input paths, which the functional
-constraints hold constant, are timed under the shift constraints, and each
-endpoint that misses hold gets delay buffers in front of its pin. Only the
+tree buffer of its own band again.
+
+The functional constraints hold ``scan_en`` and ``test_mode`` at 0 and time
+the AXI inputs against ``cfg_clk``, so no earlier repair has seen the shift
+mode's paths from the scan and AXI inputs. Under the shift constraints at
+FF, each endpoint with less than 8 ps of hold gets a delay buffer in front of
+its pin, one at a time, most of them at AXI register inputs. The target is
+8 ps because sign-off reads shift-mode hold at FF up to 2.9 ps worse than
+the flow, and the earlier target of 2 ps left 0.3 ps at sign-off (run
+record: flat timing in every mode, and the flow against sign-off). Only the
 new, resized or moved cells are legalized, with the others locked, and only
-their nets lose their wires and are routed again (40 cells and 85 nets on the
-current layout).
+their nets lose their wires and are routed again. The rows are then filled
+with the same procedure as the route stages of both levels
+(``flow/common/fill.tcl``).
 
 Lane views
 ----------

@@ -151,12 +151,14 @@ Clocks
      - the TAP clock
 
 ``core_clk`` enters at the middle of the north edge, and the block's own tree
-runs from there to the lanes and the top's registers. The mean clock arrival
-at the top's registers, which every port budget counts from, is 584 ps after
-the pin at SS and 336 ps at FF in the final database's arrival report. The lanes' registers are clocked about 40 ps
-ahead of it. The Liberty views carry the clock tree delays, and the chip's
-tree must bring the equalizer's and the tap distribution's registers to that
-arrival.
+runs from there to the lanes and the top's registers. Every port budget
+counts from the mean clock arrival at the top's registers, which the final
+database's arrival report gives for SS and FF. The lanes' registers are
+clocked about 40 ps ahead of it. A trial of the current clock stage on the
+layout of commit bdee479 put that mean at 553 ps after the pin at SS
+(``runs/top_skew.rst``). The Liberty views carry the clock tree delays, and
+the chip's tree must bring the equalizer's and the tap distribution's
+registers to that arrival.
 
 The configuration clock is made inside the block by clock gates on
 ``core_clk``, so it shares the core tree and the two domains exchange data
@@ -303,16 +305,27 @@ power and drop. Every figure that involves them is an estimate, which includes
 the timing views of both levels and all drop figures.
 
 ``make ir-report`` sums the drop of both levels from the whole sign-off runs
-(``runs/lane_signoff_pass.rst`` and ``runs/top_signoff_second_full.rst``) and
-writes ``build/handoff/ir_report.rst`` with a drop map. At virus power the
-worst lane cell reads 1.74% of the 0.7 V supply on ``VDD`` in ``u_lane7``
+in ``build/signoff-full`` and writes ``build/handoff/ir_report.rst`` with a
+drop map, per lane instance and at the clock cells, at virus power and at
+1.25 times. The top's analysis stands for each lane by one node a rail,
+joined to the ends and the middle of the lane's M6 supply pins, so every
+clock buffer of a lane reads the same top drop. On the runs of
+``runs/lane_signoff_pass.rst`` and ``runs/top_signoff_second_full.rst`` the
+worst lane cell read 1.74% of the 0.7 V supply on ``VDD`` in ``u_lane7``
 (2.18% at 1.25 times, against 3%). The same cell is the lane's worst clock
 buffer (``clkbuf_leaf_2_core_clk``), so the clock buffer target of 2% at
-1.25 times is missed there. The top's own clock buffers and gates read at
-most 0.96% (1.20% at 1.25 times). The top's analysis draws each lane's
-current from one node at the lane's centre.
+1.25 times was missed there. The top's M7 straps have since been moved to
+both edges and the middle of every lane, and a trial build of that grid read
+1.50% at the worst lane clock buffer (1.87% at 1.25 times) and 0.82% (1.02%)
+at the top's own clock cells (``runs/top_ir_clock.rst``). The report must be
+made again from the next whole run.
 
-The design is not signed off. Flat timing across the hierarchy misses hold
-at FF by 1.0 ps at one sample input of ``u_lane0``, and the skew through the
-hierarchy is 103.5 ps at SS against 100 ps. The README's table of targets
-gives the current figures, and ``signoff/pending`` lists every open item.
+The design is not signed off. On the layout of commit bdee479, flat timing
+across the hierarchy missed hold at FF by 1.0 ps at one sample input of
+``u_lane0``, and by up to 28.8 ps in ``shift`` at ports into the top's own
+registers (``runs/timing_correlation.rst``). The skew through the hierarchy
+was 103.5 ps at SS against 100 ps. A trial of the current clock stage read
+70.1 ps of skew and +6.0 ps of flat hold at FF in ``func``
+(``runs/top_skew.rst``), and ``shift`` was not timed flat on it. The README's
+table of targets gives the current figures, and ``signoff/pending`` lists
+every open item.

@@ -143,6 +143,61 @@ BIST status, which is held while the synchronized done bit is high.
    * - read-modify-write loop
      - one core cycle, about 880 ps after uncertainty and derate
 
+Margins
+-------
+
+The clock tree puts the top's registers 40 ps after the lanes' mean register
+arrival. The skew through the hierarchy must stay within 100 ps, and the lag
+buys hold on the sample inputs, which cross from the top's clock tree into a
+lane's (see :doc:`floorplan`). Beyond the uncertainty, the layout stages keep
+the margins below. Their reasons come from the gap between the flow's timing
+and sign-off's (run record: flat timing in every mode, and the flow against
+sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+     - Margin
+     - Reason
+   * - setup
+     - both levels
+     - 10 ps at the clock stage, 5 ps at the route stage
+     - sign-off reads setup at SS 5 ps (lane) and 21 ps (top) better than
+       the flow
+   * - hold
+     - both levels
+     - 10 ps, 5 ps at the top's route stage
+     - sign-off reads hold in ``func`` at most 0.5 ps worse than the flow
+   * - hold, lane sample inputs
+     - lane, every stage
+     - early input delay of -15 ps
+     - flat timing reads them up to 15 ps worse than the lane alone,
+       because launch and capture run on two lanes' clock paths
+   * - hold, top sample inputs
+     - top, clock stage
+     - 20 ps at FF, by hold buffers in place of port buffers
+     - the lanes' timing views read these paths about 15 ps better than
+       flat timing
+   * - hold in ``shift``
+     - top, ECO
+     - 8 ps at FF
+     - sign-off reads it up to 2.9 ps worse than the flow
+   * - hold in ``shift``, AXI and scan inputs
+     - top, ECO, after the port buffers
+     - 28 ps at FF
+     - flat timing reads them 17 ps worse than the top alone, because the
+       mean clock arrival it takes counts the lanes' registers, which run
+       40 ps before the top's
+
+The static drop at virus power may be 2.4% of the supply per rail, and 1.6%
+at clock buffers (3% and 2% at 1.25 times). The two levels' drops add, so
+the limits are shared out. A lane takes 0.8% of the whole budget and 0.5% of
+the clock buffers' budget. The top grid takes 1.6% at its own cells and 1.1%
+at every lane supply pin, because every lane pin feeds clock buffers. The grid
+that meets these shares is described in :doc:`floorplan`.
+
 Resets and modes
 ----------------
 

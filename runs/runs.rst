@@ -252,3 +252,75 @@ Runs
      - 0
      - 0 router violations, DRC clean on 180 of 900 windows
      - 77,834 with the lanes; IR 1.32% (VDD) and 1.23% (VSS)
+   * - top, port buses named whole in the constraints (commit 2031e78)
+     - detailed route, ECO, final database, GDS
+     - +55.5 (SS, extracted)
+     - 0
+     - +10.1 (FF, extracted)
+     - 0
+     - 0
+     - 77,834 with the lanes; the same result as before
+   * - lane, sample inputs repaired against -15 ps of early input delay (commit f339d28)
+     - detailed route, fill, final database, GDS, views
+     - +27.8 (SS, extracted)
+     - 0
+     - +11.7 (FF, extracted)
+     - 0
+     - 0
+     - 5,230 with macros (5,169 before)
+   * - top trial, M7 pairs at the lane edges and middle (clone at bdee479)
+     - detailed route, ECO, final; sign-off drop check only
+     - +48.3 (SS, flow)
+     - 0
+     - +5.0 (FF, flow)
+     - 0
+     - 0
+     - IR 1.05% (VDD) and 1.07% (VSS); 0.93%/0.99% at ``u_lane7``
+   * - top, new grid on the new lane, shift ECO to 8 ps (commit f339d28)
+     - detailed route, ECO (91 delay buffers), final, GDS
+     - +17.6 (SS, extracted)
+     - 0
+     - +10.0 (FF, extracted)
+     - 0
+     - 0
+     - 77,797 with the lanes
+   * - top trial, clock branches aimed at the mean lane pin (clone at bdee479)
+     - detailed route, ECO, final
+     - +68.7 (SS, flow)
+     - 0
+     - +6.6 (FF, flow)
+     - 0
+     - 0
+     - skew 70.1 ps (SS) and 51.6 ps (FF); flat FF hold +6.0 ps
+   * - top, clock branches aimed at the mean lane pin (commit 3f8213c)
+     - detailed route, ECO (10 delay buffers), final, GDS
+     - +33.4 (SS, extracted)
+     - 0
+     - +8.0 (FF, extracted)
+     - 0
+     - 0
+     - 77,689 with the lanes; on the flow's parasitics skew 80.4 ps (SS), flat hold +8.0 ps (func, FF) and -9.0 ps (shift, FF, 112 AXI endpoints)
+   * - top trial, top registers 10 ps after the lanes (clone at 3f8213c)
+     - clock tree, repair, global route; stopped before detailed routing
+     - -117.5 (SS, global routes, AXI inputs)
+     - not recorded
+     - +9.7 (FF, global routes)
+     - 0
+     - not routed
+     - 68 port buffers swapped for hold buffers
+   * - top trial, every AXI and scan input padded 34 ps over the shift hold target
+     - ECO (211 buffers), final
+     - -4.2 (SS, extracted, AXI inputs)
+     - -15.2
+     - +8.0 (FF, extracted)
+     - 0
+     - 0
+     - not used
+   * - top, AXI and scan inputs padded 20 ps over the shift hold target (commit 8d6c91e)
+     - ECO (130 buffers), final, GDS
+     - +30.5 (SS, extracted)
+     - 0
+     - +8.0 (FF, extracted)
+     - 0
+     - 0
+     - 77,698 with the lanes

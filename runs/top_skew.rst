@@ -214,7 +214,7 @@ The top's whole sign-off run was not repeated on the new layout, so the
 figures above rest on the flow's extraction of the top, not sign-off's. The
 lane is unchanged. Flat timing ran in the functional mode only, and the
 top's own timing was read in the final stage's reports alone. The clock
-sections of the floorplan document and of the clock tree record still give
-the aim as the latest lane pin plus 206 ps. The figures
+tree record (runs/top_clock_tree.rst) describes the tree as it was first
+built, aimed at the latest lane pin plus 206 ps. The figures
 for the register-file macros rest on their typical-only view and are
 estimates.
