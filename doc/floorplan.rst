@@ -608,9 +608,13 @@ tree buffer of its own band again.
 The functional constraints hold ``scan_en`` and ``test_mode`` at 0 and time
 the AXI inputs against ``cfg_clk``, so no earlier repair has seen the shift
 mode's paths from the scan and AXI inputs. Under the shift constraints at
-FF, each endpoint with less than 8 ps of hold gets a delay buffer in front of
-its pin, one at a time, most of them at AXI register inputs. The target is
-8 ps because sign-off reads shift-mode hold at FF up to 2.9 ps worse than
+FF, the AXI and scan inputs first get delay buffers after their port buffers
+until their hold is 28 ps, because flat timing reads them 17 ps worse than the
+top alone (its mean clock arrival counts the lanes' registers, which run 40 ps
+before the top's). One such buffer costs an AXI input about 30 ps of its
+functional setup at SS, which was 91 ps. Then each endpoint with less than
+8 ps of hold gets a delay buffer in front of its pin, one at a time. The
+target is 8 ps because sign-off reads shift-mode hold at FF up to 2.9 ps worse than
 the flow, and the earlier target of 2 ps left 0.3 ps at sign-off (run
 record: flat timing in every mode, and the flow against sign-off). Only the
 new, resized or moved cells are legalized, with the others locked, and only
