@@ -200,7 +200,7 @@ route-top: $(TOP_LAYOUT)/route.odb
 eco-top: $(TOP_LAYOUT)/eco.odb
 final-top: $(TOP_LAYOUT)/final.gds runs/top_route.png
 
-$(TOP_LAYOUT)/clock.sha: FORCE
+$(TOP_LAYOUT)/clock.sha: FORCE $(LANE_VIEWS)/adapt_lane_ss.lib
 	$(call stamp,$(TOP_FLOW) flow/adapt_top/clock.tcl $(LANE_VIEWS)/adapt_lane_ss.lib,$(LAYOUT))
 
 $(TOP_LAYOUT)/clock.odb: $(TOP_LAYOUT)/clock.sha $(TOP_LAYOUT)/place.odb

@@ -19,11 +19,14 @@ if {[info exists stage_input]} {
 # At the top, the sample inputs are launched against registers of other lanes,
 # with no common clock path, and flat timing reads their hold up to 15 ps
 # worse than the lane alone. Their hold is repaired against an early input
-# delay of -15 ps to keep that margin.
+# delay of -15 ps to keep that margin. Slew is repaired to 270 ps, under the
+# 320 ps limit, because sign-off's extraction read two pins 1% and 4% over
+# the limit where the flow had them under.
 proc read_constraints {} {
     read_sdc constraints/adapt_lane/func.sdc
     unset_case_analysis [get_ports scan_en]
     set_input_delay {*}$::core -min -15 [get_ports smp_*]
+    set_max_transition 270 [current_design]
 }
 read_constraints
 source flow/common/rc.tcl
