@@ -108,11 +108,12 @@ set_propagated_clock [all_clocks]
 # register, lanes included, which lies before the mean of the top's own
 # registers, since those run 40 ps after the lanes'. On the layout of commit
 # 3f8213c it read the shift-mode hold of the AXI inputs 17 ps worse than this
-# session. So the AXI and scan inputs are padded after their port buffers
-# until their shift-mode hold here is 20 ps over the endpoint target below.
-# One pad costs the AXI inputs about 30 ps of their 91 ps of functional setup
-# at SS. The sample inputs end in the lanes, which keep that margin themselves.
-set flat_offset 20.0
+# session, and on that of 8d6c91e the scan_en paths into the SE pins 29 ps
+# worse. So the AXI and scan inputs are padded after their port buffers until
+# their shift-mode hold here is that much over the endpoint target below, with
+# a few ps to spare. One pad costs the AXI inputs about 30 ps of their 91 ps
+# of functional setup at SS, while the scan inputs are timed in shift mode
+# alone. The sample inputs end in the lanes, which keep the margin themselves.
 set hold_target 8.0
 set port_pads 0
 foreach bterm [$block getBTerms] {
@@ -128,6 +129,7 @@ foreach bterm [$block getBTerms] {
     }
     for {set pad 0} {$head ne "NULL" && $head ne "" && $pad < 6} {incr pad} {
         set path [lindex [find_timing_paths -path_delay min -corner ff -from [get_ports $name] -group_path_count 1 -sort_by_slack] 0]
+        set flat_offset [expr {[string match axi_* $name] ? 20.0 : 34.0}]
         if {$path eq "" || [get_property $path slack] >= $hold_target + $flat_offset} {
             break
         }
