@@ -91,17 +91,42 @@ foreach port {scan_en test_mode} {
     puts "$port loads moved to the buffer of their band: $moved"
 }
 
+# The north band's buffers take every scan gate along the north edge, about
+# 80 loads, which a BUFx2 drove at 0.46 ns of slew. A band buffer with more
+# than 16 loads is made a BUFx6f.
+set strong_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+foreach port {scan_en test_mode} {
+    for {set band 0} {$band < 8} {incr band} {
+        set buffer [$block findInst ${port}_tree$band]
+        if {$buffer eq "NULL"} {
+            continue
+        }
+        set loads [llength [[[$buffer findITerm Y] getNet] getITerms]]
+        if {$loads > 17} {
+            set kept [$buffer isDoNotTouch]
+            $buffer setDoNotTouch 0
+            $buffer swapMaster $strong_master
+            $buffer setDoNotTouch $kept
+            puts "${port}_tree$band: [expr {$loads - 1}] loads, now [$strong_master getName]"
+        }
+    }
+}
+
 # Shift-mode hold
 # The functional constraints hold scan_en and test_mode at 0 and time the AXI
 # inputs against cfg_clk, so no repair has seen the shift mode's paths from the
 # scan and AXI inputs. Under the shift constraints one scan input missed hold
 # by 14 ps at FF, and about 50 AXI register inputs have under 8 ps.
 # repair_timing padded 1,437 paths for them, so each endpoint gets a buffer in
-# front of its pin instead, one at a time, until all meet hold by 8 ps.
-# Sign-off's extraction reads shift hold at FF up to 2.9 ps worse than this
-# session.
+# front of its pin instead, one at a time, until all meet hold by 8 ps at
+# every corner. Sign-off's extraction reads shift hold at FF up to 2.9 ps
+# worse than this session.
 read_sdc constraints/adapt_top/shift.sdc
 set_propagated_clock [all_clocks]
+# With test_mode held at 1, the timer passes no edge through a clock gate whose
+# test enable it holds, so the gated registers would go untimed here while
+# sign-off times them. test_mode is left free instead.
+unset_case_analysis [get_ports test_mode]
 
 # Shift-mode inputs read flat
 # Flat timing takes the port delays against the mean clock arrival over every
@@ -121,30 +146,37 @@ foreach bterm [$block getBTerms] {
     if {$name ne "scan_en" && ![string match scan_in* $name] && ![string match axi_* $name]} {
         continue
     }
-    set head ""
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set head [[[$iterm getInst] findITerm Y] getNet]
-        }
-    }
-    for {set pad 0} {$head ne "NULL" && $head ne "" && $pad < 6} {incr pad} {
-        set path [lindex [find_timing_paths -path_delay min -corner ff -from [get_ports $name] -group_path_count 1 -sort_by_slack] 0]
+    # The first pad goes on the port's own net, ahead of the port buffer and of
+    # any repair buffer that the route stage hung on the port beside it. The
+    # port buffers and their nets are dont_touch from the floorplan.
+    set head [$bterm getNet]
+    set box [$bterm getBBox]
+    set location [list [$box xMin] [$box yMin]]
+    for {set pad 0} {$pad < 6} {incr pad} {
+        set path [lindex [find_timing_paths -path_delay min -from [get_ports $name] -group_path_count 1 -sort_by_slack] 0]
         set flat_offset [expr {[string match axi_* $name] ? 20.0 : 34.0}]
         if {$path eq "" || [get_property $path slack] >= $hold_target + $flat_offset} {
             break
         }
-        set driver [[$head getFirstOutput] getInst]
-        set location [$driver getLocation]
-        # The port buffers and their nets are dont_touch from the floorplan.
-        set kept [list [$head isDoNotTouch] [$driver isDoNotTouch]]
+        set held {}
+        foreach iterm [$head getITerms] {
+            if {[[$iterm getInst] isDoNotTouch]} {
+                lappend held [$iterm getInst]
+                [$iterm getInst] setDoNotTouch 0
+            }
+        }
+        set net_kept [$head isDoNotTouch]
         $head setDoNotTouch 0
-        $driver setDoNotTouch 0
         set buffer [insert_buffer -net [$head getName] -buffer_cell BUFx2_ASAP7_75t_R \
             -buffer_name shift_port_pad$port_pads -net_name shift_port_pad_net$port_pads \
             -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]]
-        $head setDoNotTouch [lindex $kept 0]
-        $driver setDoNotTouch [lindex $kept 1]
-        set head [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+        $head setDoNotTouch $net_kept
+        foreach inst $held {
+            $inst setDoNotTouch 1
+        }
+        set inst [$block findInst [get_full_name $buffer]]
+        set location [$inst getLocation]
+        set head [[$inst findITerm Y] getNet]
         incr port_pads
     }
 }
@@ -152,7 +184,7 @@ puts "Shift-mode AXI and scan inputs: $port_pads delay buffers after the port bu
 
 set delay_buffers 0
 for {set round 0} {$round < 100} {incr round} {
-    set path [lindex [find_timing_paths -path_delay min -corner ff -group_path_count 1 -sort_by_slack] 0]
+    set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
     if {[get_property $path slack] >= $hold_target} {
         break
     }
