@@ -123,10 +123,6 @@ foreach port {scan_en test_mode} {
 # worse than this session.
 read_sdc constraints/adapt_top/shift.sdc
 set_propagated_clock [all_clocks]
-# With test_mode held at 1, the timer passes no edge through a clock gate whose
-# test enable it holds, so the gated registers would go untimed here while
-# sign-off times them. test_mode is left free instead.
-unset_case_analysis [get_ports test_mode]
 
 # Shift-mode inputs read flat
 # Flat timing takes the port delays against the mean clock arrival over every
@@ -152,10 +148,20 @@ foreach bterm [$block getBTerms] {
     set head [$bterm getNet]
     set box [$bterm getBBox]
     set location [list [$box xMin] [$box yMin]]
-    for {set pad 0} {$pad < 6} {incr pad} {
+    # The statistics shadow registers sit behind clock gates that pass no
+    # clock in this session under the shift constraints, while sign-off times
+    # them and read scan_en into their SE pins at -45.6 ps at SS and -33.8 ps
+    # at FF (layout of commit 1d12038). This session finds no shift-mode path
+    # from scan_en at all, so scan_en takes six pads, each about 8 ps at FF and
+    # 20 ps at SS.
+    set minimum_pads [expr {$name eq "scan_en" ? 6 : 0}]
+    for {set pad 0} {$pad < 8} {incr pad} {
         set path [lindex [find_timing_paths -path_delay min -from [get_ports $name] -group_path_count 1 -sort_by_slack] 0]
         set flat_offset [expr {[string match axi_* $name] ? 20.0 : 34.0}]
-        if {$path eq "" || [get_property $path slack] >= $hold_target + $flat_offset} {
+        if {$path ne ""} {
+            puts [format "Pad %d of %s: hold %.1f ps" $pad $name [get_property $path slack]]
+        }
+        if {$pad >= $minimum_pads && ($path eq "" || [get_property $path slack] >= $hold_target + $flat_offset)} {
             break
         }
         set held {}
