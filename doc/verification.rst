@@ -74,6 +74,17 @@ start and status) among them, pass on its synthesized netlist and on its
 routed netlist with the eight lanes, in both whole sign-off runs of the
 routed top (runs/top_signoff_first_full.rst, runs/top_signoff_second_full.rst).
 
+For release 1.0 the same runs were made on the final netlists of the layouts
+rebuilt from an empty build folder (runs/clean_signoff.rst). Sign-off's
+``gatesim`` check of each level ran all nine runs, from three random starts
+and from all ones, on the synthesized netlist and on the final netlist that
+it exported from the routed database: the lane's (commit 34e7a9c, reached
+through the top's bench as ``u_lane0`` to ``u_lane7``) and the top's with the
+eight lanes (commit a229f3c). Among them, ``+test=bist`` runs March C- from
+AXI and from the TAP and finds the planted read fault, and ``+test=tap``
+reads IDCODE and starts BIST and reads its status through the TAP. All 18
+items pass at both levels.
+
 Known weaknesses
 ----------------
 
