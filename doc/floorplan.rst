@@ -211,9 +211,11 @@ read-modify-write loop was lost with them (run record: lane supply grid for
 the virus drop).
 
 At virus power, with the specification's 1.2 mW for each macro, sign-off
-reads 0.512% in the routed lane, at the worst clock buffer
-(``clkbuf_leaf_2_core_clk``, in the middle of a row of the west column),
-against the lane's shares of 0.8% and 0.5%. The platform's register-file
+reads 0.53% (VDD) and 0.55% (VSS) in the routed lane of the release run, at
+clock buffers in the west column, against the lane's shares of 0.8% and
+0.5%. The lane's clock buffers are 0.05% over their share, which the top's
+margin takes up: both levels together read 1.96% at 1.25 times, against 2%
+(runs/clean_signoff.rst). The platform's register-file
 view would add 5.7 mW of clock energy to each macro, and with it the drop
 was 0.571% on VDD and 0.567% on VSS, at bank 5's macro. Sign-off reads a copy
 of that view without its internal energy (``scripts/macro_view.py``).
@@ -490,7 +492,9 @@ by sign-off's engine it followed sign-off within 0.02% on the earlier grid.
 ``IR_LANE_MODEL=tiles`` still cuts the lanes into tiles, which comes closer
 to the current of the real lane. A trial build of the top with the stretched
 M7 pitch read 0.93% (VDD) and 0.99% (VSS) at ``u_lane7``, and 1.05% and
-1.07% at worst in the top, in sign-off's drop check (same run record). M7
+1.07% at worst in the top, in sign-off's drop check (same run record). The
+release run reads 1.07% (VDD) and 1.10% (VSS) at worst in the top, and
+1.02% at ``u_lane7`` on VSS (runs/clean_signoff.rst). M7
 is kept to about a fifth of its tracks, because the top's buses to the
 lanes' north pins run on M7 over the lanes.
 
@@ -603,15 +607,22 @@ The routed top goes through one ECO stage (``flow/adapt_top/eco.tcl``)
 before its final database, for what the route stage cannot see. The scan
 outputs get buffers beside their ports. The clock stage moves the clock gates
 beside their registers, so every ``scan_en`` and ``test_mode`` load joins the
-tree buffer of its own band again.
+tree buffer of its own band again. The north band's buffer then drives every
+scan gate along the north edge, 77 loads for ``test_mode``, so a band buffer
+with more than 16 loads is made a BUFx6f (a BUFx2 there gave 0.47 ns of slew).
 
 The functional constraints hold ``scan_en`` and ``test_mode`` at 0 and time
 the AXI inputs against ``cfg_clk``, so no earlier repair has seen the shift
 mode's paths from the scan and AXI inputs. Under the shift constraints at
-FF, the AXI and scan inputs first get delay buffers after their port buffers
-until their hold is 28 ps, because flat timing reads them 17 ps worse than the
-top alone (its mean clock arrival counts the lanes' registers, which run 40 ps
-before the top's). One such buffer costs an AXI input about 30 ps of its
+FF, the AXI and scan inputs first get delay buffers on their port nets,
+ahead of the port buffers, until their hold is 28 ps (AXI) or 42 ps (scan),
+because flat timing reads them 17 ps and 29 ps worse than the top alone (its
+mean clock arrival counts the lanes' registers, which run 40 ps before the
+top's). ``scan_en`` always takes six such buffers. The statistics shadow
+registers sit behind clock gates whose test enable ``test_mode`` holds, so the
+ECO's session passes no clock to them under the shift constraints and finds
+no path from ``scan_en`` at all, while sign-off read ``scan_en`` into their
+``SE`` pins at -45.6 ps at SS without the buffers. One such buffer costs an AXI input about 30 ps of its
 functional setup at SS, which was 91 ps. Then each endpoint with less than
 8 ps of hold gets a delay buffer in front of its pin, one at a time. The
 target is 8 ps because sign-off reads shift-mode hold at FF up to 2.9 ps worse than

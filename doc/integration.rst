@@ -154,9 +154,8 @@ Clocks
 runs from there to the lanes and the top's registers. Every port budget
 counts from the mean clock arrival at the top's registers, which the final
 database's arrival report gives for SS and FF. The lanes' registers are
-clocked about 40 ps ahead of it. A trial of the current clock stage on the
-layout of commit bdee479 put that mean at 553 ps after the pin at SS
-(``runs/top_skew.rst``). The Liberty views carry the clock tree delays, and
+clocked about 40 ps ahead of it. In the release run that mean lay 560 ps (``core_clk``) and
+566 ps (``cfg_clk``) after the pin at SS. The Liberty views carry the clock tree delays, and
 the chip's tree must bring the equalizer's and the tap distribution's
 registers to that arrival.
 
@@ -309,23 +308,15 @@ in ``build/signoff-full`` and writes ``build/handoff/ir_report.rst`` with a
 drop map, per lane instance and at the clock cells, at virus power and at
 1.25 times. The top's analysis stands for each lane by one node a rail,
 joined to the ends and the middle of the lane's M6 supply pins, so every
-clock buffer of a lane reads the same top drop. On the runs of
-``runs/lane_signoff_pass.rst`` and ``runs/top_signoff_second_full.rst`` the
-worst lane cell read 1.74% of the 0.7 V supply on ``VDD`` in ``u_lane7``
-(2.18% at 1.25 times, against 3%). The same cell is the lane's worst clock
-buffer (``clkbuf_leaf_2_core_clk``), so the clock buffer target of 2% at
-1.25 times was missed there. The top's M7 straps have since been moved to
-both edges and the middle of every lane, and a trial build of that grid read
-1.50% at the worst lane clock buffer (1.87% at 1.25 times) and 0.82% (1.02%)
-at the top's own clock cells (``runs/top_ir_clock.rst``). The report must be
-made again from the next whole run.
+clock buffer of a lane reads the same top drop. In the release run
+(``runs/clean_signoff.rst``, table in ``runs/ir_report.rst``) the worst lane
+instance is ``u_lane7`` on ``VSS``, 1.57% of the 0.7 V supply at virus power
+and 1.96% at 1.25 times (lane 0.55% and top 1.02%), and the same figure holds
+at its worst clock buffer, against 2%. The top's own clock buffers and gates
+read 1.09% at 1.25 times.
 
-The design is not signed off. On the layout of commit bdee479, flat timing
-across the hierarchy missed hold at FF by 1.0 ps at one sample input of
-``u_lane0``, and by up to 28.8 ps in ``shift`` at ports into the top's own
-registers (``runs/timing_correlation.rst``). The skew through the hierarchy
-was 103.5 ps at SS against 100 ps. A trial of the current clock stage read
-70.1 ps of skew and +6.0 ps of flat hold at FF in ``func``
-(``runs/top_skew.rst``), and ``shift`` was not timed flat on it. The README's
-table of targets gives the current figures, and ``signoff/pending`` lists
-every open item.
+The design is not signed off as a whole. In the release run flat timing
+across the hierarchy misses hold at FF by 0.05 ps at one endpoint, a lane
+output captured by a top register on ``cfg_clk``
+(``u_table_access.read_data[35]``). The README's table of targets gives the
+release figures, and ``signoff/pending`` lists every open item.

@@ -324,3 +324,19 @@ Runs
      - 0
      - 0
      - 77,698 with the lanes
+   * - release run, lane from an empty build folder (commit 34e7a9c)
+     - synthesis to GDS and views, whole sign-off, SIGNOFF PASS
+     - +14.2 (func, SS)
+     - 0
+     - +8.0 (func, FF)
+     - 0
+     - 0 router violations, DRC clean on 36 of 108 windows
+     - 8,846 die; 24,644 cells placed; 33.1 mW; IR 0.53% (VDD) and 0.55% (VSS)
+   * - release run, top on the release lane (commit a229f3c)
+     - ECO (164 pads, band buffer sizing), final, GDS, whole sign-off, SIGNOFF PASS
+     - +48.7 (func, SS; flow's two-corner report -3.9)
+     - 0
+     - +6.6 (FF), +21.2 (shift, SS)
+     - 0
+     - 0 router violations, DRC clean on 180 of 900 windows
+     - 89,066 die; 280.2 mW; IR 1.07% (VDD) and 1.10% (VSS); flat FF hold -0.05 ps at one endpoint

@@ -55,5 +55,16 @@ SS), so the AXI inputs take 20 ps.
      - +8.0 ps
      - -1.3 ps, 5 endpoints, ``scan_en`` to ``SE`` pins
 
-The run of commit 33c5d19 from an empty build gives the final figures
-(runs/clean_signoff.rst).
+   * - commit a229f3c, release run (sign-off's parasitics)
+     - -0.05 ps, 1 endpoint, ``u_lane1`` table read register to
+       ``u_table_access.read_data[35]`` on ``cfg_clk``
+     - -0.05 ps, the same endpoint
+
+In the release run (runs/clean_signoff.rst) every AXI, scan and sample input
+passes flat, and SS passes in every mode (setup +25.1 ps, hold +21.2 ps). The
+one miss left at FF is of a third kind: a lane output captured by a top
+register behind the configuration clock gates. The top's hold repair keeps
+10 ps on the lanes' views there, and OCV on the two unshared clock branches
+takes about as much when the hierarchy is read flat. A larger hold margin on
+the lanes' outputs into the top, or one delay buffer at that endpoint by the
+ECO, would close it; neither was run.

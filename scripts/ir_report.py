@@ -284,7 +284,7 @@ def main():
         "",
         f"The lane was analysed alone at {1000 * lane_watts:.1f} mW, with ideal supply at its M6 pins. "
         f"The top was analysed at {1000 * top_watts:.1f} mW with each lane as one instance of its own power, "
-        "which sign-off draws from one node at the lane's centre. The drop at a lane's cell is the lane's own "
+        "which sign-off draws from one node a rail, joined to the ends and the middle of the lane's M6 supply pins. The drop at a lane's cell is the lane's own "
         "drop at that cell plus the top's drop at that lane, and static drop scales linearly with the current, "
         f"so the figures at {SCALE} times are the sums times {SCALE}. Drop is given in % of the "
         f"{supply:.2f} V supply. Locations are in um on the top's die.",
