@@ -156,6 +156,10 @@ on clock branches that part at the trunk. The top's hold repair keeps 10 ps
 on the lanes' timing views, and 5% OCV on the unshared branches takes about
 as much when the hierarchy is read flat.
 
+``make checks-bad`` on the release build then showed every check failing on
+its bad input (3.7 minutes), the new ``ir-clock`` items on the top's clock
+cells among them.
+
 Hand-off
 --------
 
