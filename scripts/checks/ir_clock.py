@@ -93,18 +93,18 @@ def main():
     lane_def = level_def(arguments.lane_def, arguments.lane_ir, "adapt_lane")
     top_def = level_def(arguments.top_def, arguments.top_ir, "adapt_top")
     lane_buffers = clock_buffers(lane_def)
-    lane_voltages = {rail: read_voltages(Path(arguments.lane_ir) / f"{rail}.voltage.csv") for rail in RAILS}
 
     # The lane's own share, shown before the top's reports are needed
+    lane_drops = {}
+    lane_worst = {}
     for rail in RAILS:
-        lane_rows = rows_by_instance(lane_voltages[rail], rail)
-        drops = {name: max(point[2] for point in lane_rows[name]) for name in lane_buffers if name in lane_rows}
-        if drops:
-            name = max(drops, key=drops.get)
-            print(f"NOTE ir-clock lane {rail}: {pct(drops[name]):.2f}% at clock buffer {name}, "
-                  f"{pct(max(point[2] for points in lane_rows.values() for point in points)):.2f}% worst in the lane")
+        lane_rows = rows_by_instance(read_voltages(Path(arguments.lane_ir) / f"{rail}.voltage.csv"), rail)
+        lane_drops[rail] = worst_drops(lane_buffers, lane_rows, rail, "the lane's drop report")
+        lane_worst[rail] = max(point[2] for points in lane_rows.values() for point in points)
+        name = max(lane_drops[rail], key=lane_drops[rail].get)
+        print(f"NOTE ir-clock lane {rail}: {pct(lane_drops[rail][name]):.2f}% at clock buffer {name}, "
+              f"{pct(lane_worst[rail]):.2f}% worst in the lane")
 
-    top_voltages = {rail: read_voltages(Path(arguments.top_ir) / f"{rail}.voltage.csv") for rail in RAILS}
     lanes = lane_placements(top_def, "adapt_lane")
     top_buffers = clock_buffers(top_def)
 
@@ -112,11 +112,8 @@ def main():
     worst_top_buffer = (-1.0, "")
     worst_instance = (-1.0, "")
     for rail in RAILS:
-        lane_rows = rows_by_instance(lane_voltages[rail], rail)
-        top_rows = rows_by_instance(top_voltages[rail], rail)
-        lane_drops = worst_drops(lane_buffers, lane_rows, rail, "the lane's drop report")
-        lane_worst = max(point[2] for points in lane_rows.values() for point in points)
         top_report = Path(arguments.top_ir) / f"{rail}.voltage.csv"
+        top_rows = rows_by_instance(read_voltages(top_report), rail)
 
         # Top clock cells: trunk, branches, gates and their buffers
         top_drops = worst_drops(top_buffers, top_rows, rail, top_report)
@@ -131,17 +128,17 @@ def main():
 
             # Lane instance, both levels
             top_drop = max(point[2] for point in points)
-            if lane_worst + top_drop > worst_instance[0]:
-                worst_instance = (lane_worst + top_drop, f"{lane['name']} {rail}: lane {pct(lane_worst):.2f}% "
-                                                         f"+ top {pct(top_drop):.2f}%")
+            if lane_worst[rail] + top_drop > worst_instance[0]:
+                worst_instance = (lane_worst[rail] + top_drop, f"{lane['name']} {rail}: lane {pct(lane_worst[rail]):.2f}% "
+                                                               f"+ top {pct(top_drop):.2f}%")
 
             # Lane clock buffers, each with the top's drop at the lane's supply
             # node nearest to it
             for name, place in lane_buffers.items():
                 top_drop = nearest(points, lane["x"] + place["x"], lane["y"] + place["y"])[2]
-                total = lane_drops[name] + top_drop
+                total = lane_drops[rail][name] + top_drop
                 if total > worst_lane_buffer[0]:
-                    worst_lane_buffer = (total, f"{lane['name']}/{name} {rail}: lane {pct(lane_drops[name]):.2f}% "
+                    worst_lane_buffer = (total, f"{lane['name']}/{name} {rail}: lane {pct(lane_drops[rail][name]):.2f}% "
                                                 f"+ top {pct(top_drop):.2f}%")
 
         # Sign-off's top report stands for a lane by one node a rail, joined to
