@@ -130,9 +130,9 @@ set_propagated_clock [all_clocks]
 # registers, since those run 40 ps after the lanes'. On the layout of commit
 # 3f8213c it read the shift-mode hold of the AXI inputs 17 ps worse than this
 # session, and on that of 8d6c91e the scan_en paths into the SE pins 29 ps
-# worse. So the AXI and scan inputs are padded after their port buffers until
-# their shift-mode hold here is that much over the endpoint target below, with
-# a few ps to spare. One pad costs the AXI inputs about 30 ps of their 91 ps
+# worse. So the AXI and scan inputs are padded on their port nets until their
+# shift-mode hold here is that much over the endpoint target below, with a few
+# ps to spare. One pad costs the AXI inputs about 30 ps of their 91 ps
 # of functional setup at SS, while the scan inputs are timed in shift mode
 # alone. The sample inputs end in the lanes, which keep the margin themselves.
 set hold_target 8.0
@@ -155,9 +155,9 @@ foreach bterm [$block getBTerms] {
     # from scan_en at all, so scan_en takes six pads, each about 8 ps at FF and
     # 20 ps at SS.
     set minimum_pads [expr {$name eq "scan_en" ? 6 : 0}]
+    set flat_offset [expr {[string match axi_* $name] ? 20.0 : 34.0}]
     for {set pad 0} {$pad < 8} {incr pad} {
         set path [lindex [find_timing_paths -path_delay min -from [get_ports $name] -group_path_count 1 -sort_by_slack] 0]
-        set flat_offset [expr {[string match axi_* $name] ? 20.0 : 34.0}]
         if {$path ne ""} {
             puts [format "Pad %d of %s: hold %.1f ps" $pad $name [get_property $path slack]]
         }
@@ -186,7 +186,7 @@ foreach bterm [$block getBTerms] {
         incr port_pads
     }
 }
-puts "Shift-mode AXI and scan inputs: $port_pads delay buffers after the port buffers"
+puts "Shift-mode AXI and scan inputs: $port_pads delay buffers on the port nets"
 
 set delay_buffers 0
 for {set round 0} {$round < 100} {incr round} {
