@@ -167,3 +167,8 @@ Hand-off
 (the top's views again after its ECO; the lane's from the second attempt),
 and ``make ir-report`` the drop table (runs/ir_report.rst) and the drop map
 (runs/top_ir_drop.png).
+
+After the release, commit 0edcb3a changed only a comment, a log line and
+where one constant is set in the top's ECO script. Rebuilt from the release
+build's route stage, the ECO and final stages gave the same final DEF
+(sha256 90705a2f...).
