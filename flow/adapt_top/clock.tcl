@@ -3,6 +3,7 @@
 set stage_input place
 source flow/adapt_top/setup.tcl
 source flow/common/save.tcl
+source flow/adapt_top/procs.tcl
 source flow/common/arrival.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -414,9 +415,9 @@ foreach bterm [$block getBTerms] {
             error "no hold slack at [$inst getName]/Y"
         }
         if {$slack < $sample_hold_limit} {
-            $inst setDoNotTouch 0
-            $inst swapMaster $hold_cell
-            $inst setDoNotTouch 1
+            with_touch [list $inst] {
+                $inst swapMaster $hold_cell
+            }
             incr swapped
         }
     }

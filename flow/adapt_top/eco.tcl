@@ -76,12 +76,10 @@ foreach port {scan_en test_mode} {
             }
             if {$target ne $net} {
                 # The clock gates are dont_touch from the clock stage.
-                set inst [$iterm getInst]
-                set kept [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                $iterm disconnect
-                $iterm connect $target
-                $inst setDoNotTouch $kept
+                with_touch [list [$iterm getInst]] {
+                    $iterm disconnect
+                    $iterm connect $target
+                }
                 dict set rewired [$net getName] $net
                 dict set rewired [$target getName] $target
                 incr moved
@@ -103,10 +101,9 @@ foreach port {scan_en test_mode} {
         }
         set loads [llength [[[$buffer findITerm Y] getNet] getITerms]]
         if {$loads > 17} {
-            set kept [$buffer isDoNotTouch]
-            $buffer setDoNotTouch 0
-            $buffer swapMaster $strong_master
-            $buffer setDoNotTouch $kept
+            with_touch [list $buffer] {
+                $buffer swapMaster $strong_master
+            }
             puts "${port}_tree$band: [expr {$loads - 1}] loads, now [$strong_master getName]"
         }
     }
@@ -164,21 +161,14 @@ foreach bterm [$block getBTerms] {
         if {$pad >= $minimum_pads && ($path eq "" || [get_property $path slack] >= $hold_target + $flat_offset)} {
             break
         }
-        set held {}
+        set touched [list $head]
         foreach iterm [$head getITerms] {
-            if {[[$iterm getInst] isDoNotTouch]} {
-                lappend held [$iterm getInst]
-                [$iterm getInst] setDoNotTouch 0
-            }
+            lappend touched [$iterm getInst]
         }
-        set net_kept [$head isDoNotTouch]
-        $head setDoNotTouch 0
-        set buffer [insert_buffer -net [$head getName] -buffer_cell BUFx2_ASAP7_75t_R \
-            -buffer_name shift_port_pad$port_pads -net_name shift_port_pad_net$port_pads \
-            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]]
-        $head setDoNotTouch $net_kept
-        foreach inst $held {
-            $inst setDoNotTouch 1
+        with_touch $touched {
+            set buffer [insert_buffer -net [$head getName] -buffer_cell BUFx2_ASAP7_75t_R \
+                -buffer_name shift_port_pad$port_pads -net_name shift_port_pad_net$port_pads \
+                -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]]
         }
         set inst [$block findInst [get_full_name $buffer]]
         set location [$inst getLocation]

@@ -60,3 +60,18 @@ proc route_details {report calls} {
     }
     return $violations
 }
+
+# Runs body in the caller's scope with dont_touch lifted from the given
+# instances and nets, and sets each back as it was afterwards.
+proc with_touch {objects body} {
+    set kept {}
+    foreach object $objects {
+        lappend kept [$object isDoNotTouch]
+        $object setDoNotTouch 0
+    }
+    set code [catch {uplevel 1 $body} result options]
+    foreach object $objects state $kept {
+        $object setDoNotTouch $state
+    }
+    return -options $options $result
+}
