@@ -65,6 +65,66 @@ passes flat, and SS passes in every mode (setup +25.1 ps, hold +21.2 ps). The
 one miss left at FF is of a third kind: a lane output captured by a top
 register behind the configuration clock gates. The top's hold repair keeps
 10 ps on the lanes' views there, and OCV on the two unshared clock branches
-takes about as much when the hierarchy is read flat. A larger hold margin on
-the lanes' outputs into the top, or one delay buffer at that endpoint by the
-ECO, would close it; neither was run.
+takes about as much when the hierarchy is read flat. The next section finds
+a different cause and closes it.
+
+Lane outputs into top registers
+-------------------------------
+
+The release layout was rebuilt from an empty build folder at commit 991a173
+(its lane sign-off slack matched the release run to the figure: setup
++14.2 ps, hold +8.0 ps). Timed at FF, the path into
+``u_table_access.read_data[35]`` reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - ``u_lane1`` clock pin to ``tbl_rdata[35]``
+     - arrival at the D pin
+     - hold
+   * - top's ECO session, lanes' timing views, flow's extraction
+     - 167.0 ps (one arc)
+     - 384.1 ps
+     - +29.1 ps
+   * - flat, flow's extraction
+     - 154.9 ps (tree 82.7, register 38.4, output 33.8)
+     - 364.2 ps
+     - +9.2 ps
+   * - flat, sign-off's extraction (release run)
+     -
+     -
+     - -0.05 ps
+
+The capture side is the same in both sessions (355.0 ps required). The lane's
+FF view gives its output arc 12 ps more than the lane's own cells read flat,
+and a slower output edge, after which the top's first gate takes 18.2 ps
+instead of 12.1. So the top's repair, which sees the views, thinks it has 29
+ps where flat timing sees 9, and 0 on sign-off's faster FF extraction. The
+clock branches are not the cause: the clock reconvergence credit and both
+clock paths are equal in the two sessions.
+
+The views themselves are written one corner a session from an SDC without
+driving cells, as they should be, and why their FF arc is longer was not
+found. The fix is at the top, where the difference lands: the ECO stage now
+puts delay buffers in front of every top register input whose hold path
+leaves a lane, until its hold in the ECO session is 30 ps over the 8 ps
+endpoint target, and leaves alone any endpoint with under 60 ps of setup at
+SS (none was). The 30 ps is the gap above (29.1 ps in the ECO session
+against -0.05 ps flat on sign-off's extraction).
+
+On the rebuilt layout the ECO put 33 delay buffers on 32 endpoints: 17 of
+``u_table_access.read_data`` (cfg_clk), 12 statistics event registers and 3
+BIST fail copies (core_clk). Timed with a ``--only slack`` sign-off run's
+extraction of both levels:
+
+.. code-block:: text
+
+   sign-off slack (top, lanes' views): setup +48.5 ps, hold +6.6 ps, 72 of 72 items
+   PASS flat-timing FF func:  hold WNS 6.6 ps, u_register_file.gear_setting[188] to u_register_file.product_start[5]/SI
+   PASS flat-timing FF mbist: hold WNS 6.6 ps, the same path
+   PASS flat-timing FF shift: hold WNS 3.2 ps, axi_wdata[3] to u_register_file.adapt_enable[3]/D
+
+The worst flat paths are now inside the top, and no path from a lane is
+among them. The clean run that follows (runs/clean_signoff.rst) repeats these
+checks on the whole sign-off runs.
