@@ -215,7 +215,7 @@ reads 0.53% (VDD) and 0.55% (VSS) in the routed lane of the release run, at
 clock buffers in the west column, against the lane's shares of 0.8% and
 0.5%. The lane's clock buffers are 0.05% over their share, which the top's
 margin takes up: both levels together read 1.96% at 1.25 times, against 2%
-(runs/clean_signoff.rst). The platform's register-file
+(runs/release_1_0_signoff.rst). The platform's register-file
 view would add 5.7 mW of clock energy to each macro, and with it the drop
 was 0.571% on VDD and 0.567% on VSS, at bank 5's macro. Sign-off reads a copy
 of that view without its internal energy (``scripts/macro_view.py``).
@@ -494,7 +494,7 @@ to the current of the real lane. A trial build of the top with the stretched
 M7 pitch read 0.93% (VDD) and 0.99% (VSS) at ``u_lane7``, and 1.05% and
 1.07% at worst in the top, in sign-off's drop check (same run record). The
 release run reads 1.07% (VDD) and 1.10% (VSS) at worst in the top, and
-1.02% at ``u_lane7`` on VSS (runs/clean_signoff.rst). M7
+1.02% at ``u_lane7`` on VSS (runs/release_1_0_signoff.rst). M7
 is kept to about a fifth of its tracks, because the top's buses to the
 lanes' north pins run on M7 over the lanes.
 

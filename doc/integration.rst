@@ -57,6 +57,16 @@ functional mode without the slow library's driving cell on the inputs,
 because the timing model would otherwise count that cell into every input
 arc. The chip sets its own drivers.
 
+The clock-to-output arcs of these views are tables over the slew at the
+clock pin, and they grow with it far more than the block's own clock tree
+does: the lane's FF arc to ``tbl_rdata[35]`` reads 164.6 ps at 0 ps of clock
+slew and 175.4 ps at 40 ps, while its tree changed by about 1 ps
+(runs/top_flat_hold.rst). Hold read on the lane's views was therefore 29 ps
+better than hold read flat on sign-off's extraction, on a path from a lane
+output into a top register. The top keeps that margin by delay buffers on every register input
+fed from a lane; a chip that captures the top's outputs in its own registers
+should time those paths flat, or keep the same margin.
+
 Outline and pins
 ----------------
 
@@ -308,15 +318,17 @@ in ``build/signoff-full`` and writes ``build/handoff/ir_report.rst`` with a
 drop map, per lane instance and at the clock cells, at virus power and at
 1.25 times. The top's analysis stands for each lane by one node a rail,
 joined to the ends and the middle of the lane's M6 supply pins, so every
-clock buffer of a lane reads the same top drop. In the release run
+clock buffer of a lane reads the same top drop. In the clean run
 (``runs/clean_signoff.rst``, table in ``runs/ir_report.rst``) the worst lane
 instance is ``u_lane7`` on ``VSS``, 1.57% of the 0.7 V supply at virus power
 and 1.96% at 1.25 times (lane 0.55% and top 1.02%), and the same figure holds
 at its worst clock buffer, against 2%. The top's own clock buffers and gates
 read 1.09% at 1.25 times.
 
-The design is not signed off as a whole. In the release run flat timing
-across the hierarchy misses hold at FF by 0.05 ps at one endpoint, a lane
-output captured by a top register on ``cfg_clk``
-(``u_table_access.read_data[35]``). The README's table of targets gives the
-release figures, and ``signoff/pending`` lists every open item.
+Both levels have SIGNOFF PASS, and the project's own checks pass, in one
+``make signoff`` from an empty build folder at commit 1e3f367
+(``runs/clean_signoff.rst``). Release 1.0 (commit a229f3c) missed flat hold
+at FF by 0.05 ps at one endpoint, a lane output captured by a top register
+on ``cfg_clk`` (``u_table_access.read_data[35]``); the top's ECO now pads
+such paths. The README's table of targets gives the figures, and
+``signoff/pending`` lists every open item (none).

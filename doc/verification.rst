@@ -75,7 +75,7 @@ routed netlist with the eight lanes, in both whole sign-off runs of the
 routed top (runs/top_signoff_first_full.rst, runs/top_signoff_second_full.rst).
 
 For release 1.0 the same runs were made on the final netlists of the layouts
-rebuilt from an empty build folder (runs/clean_signoff.rst). Sign-off's
+rebuilt from an empty build folder (runs/release_1_0_signoff.rst). Sign-off's
 ``gatesim`` check of each level ran all nine runs, from three random starts
 and from all ones, on the synthesized netlist and on the final netlist that
 it exported from the routed database: the lane's (commit 34e7a9c, reached

@@ -340,3 +340,11 @@ Runs
      - 0
      - 0 router violations, DRC clean on 180 of 900 windows
      - 89,066 die; 280.2 mW; IR 1.07% (VDD) and 1.10% (VSS); flat FF hold -0.05 ps at one endpoint
+   * - clean run, both levels (commit 1e3f367, runs/clean_signoff.rst)
+     - one ``make signoff`` from an empty build folder: both levels to GDS with the top's ECO (33 delay buffers on lane outputs), whole sign-off of each, SIGNOFF PASS, every own check passes
+     - lane +14.2, top +48.5 (func, SS)
+     - 0
+     - lane +8.0, top +6.6 (FF); flat FF +6.6 (func), +3.2 (shift)
+     - 0
+     - 0 router violations, DRC clean on 180 of 900 windows
+     - 89,066 die; 280.2 mW; IR 1.10% worst rail; 219.8 minutes in all

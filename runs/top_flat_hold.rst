@@ -60,7 +60,7 @@ SS), so the AXI inputs take 20 ps.
        ``u_table_access.read_data[35]`` on ``cfg_clk``
      - -0.05 ps, the same endpoint
 
-In the release run (runs/clean_signoff.rst) every AXI, scan and sample input
+In the release 1.0 run (runs/release_1_0_signoff.rst) every AXI, scan and sample input
 passes flat, and SS passes in every mode (setup +25.1 ps, hold +21.2 ps). The
 one miss left at FF is of a third kind: a lane output captured by a top
 register behind the configuration clock gates. The top's hold repair keeps
@@ -104,9 +104,17 @@ ps where flat timing sees 9, and 0 on sign-off's faster FF extraction. The
 clock branches are not the cause: the clock reconvergence credit and both
 clock paths are equal in the two sessions.
 
-The views themselves are written one corner a session from an SDC without
-driving cells, as they should be, and why their FF arc is longer was not
-found. The fix is at the top, where the difference lands: the ECO stage now
+The views are written one corner a session from an SDC without driving
+cells. Their arcs are tables over the slew at the lane's clock pin, and that
+is where the FF arc grows: for ``tbl_rdata[35]`` at the smallest load, the
+min fall arc reads 164.6 ps at 0 ps of clock slew, 170.5 ps at 20 ps and
+175.4 ps at 40 ps. The lane's own tree hardly sees that slew: from the
+lane's clock pin to the register's clock pin took 83.8 ps in the lane alone,
+timed at FF from an ideal edge at the pin (the views' SDC and extraction),
+and 82.7 ps read flat behind the top's ``clock_lane1`` buffer. So the view makes
+each output arc depend on the clock slew at the pin far more than the lane's
+tree does. The fix is
+at the top, where the difference lands: the ECO stage now
 puts delay buffers in front of every top register input whose hold path
 leaves a lane, until its hold in the ECO session is 30 ps over the 8 ps
 endpoint target, and leaves alone any endpoint with under 60 ps of setup at
@@ -126,5 +134,7 @@ extraction of both levels:
    PASS flat-timing FF shift: hold WNS 3.2 ps, axi_wdata[3] to u_register_file.adapt_enable[3]/D
 
 The worst flat paths are now inside the top, and no path from a lane is
-among them. The clean run that follows (runs/clean_signoff.rst) repeats these
-checks on the whole sign-off runs.
+among them. The clean run at commit 1e3f367 (runs/clean_signoff.rst) rebuilt the same
+final DEF from an empty build folder, and flat timing on its whole sign-off
+runs gave the same figures: FF hold +6.6 ps (``func``, ``mbist``) and
++3.2 ps (``shift``), SS hold +21.2 ps in every mode.
