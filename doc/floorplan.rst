@@ -627,7 +627,17 @@ functional setup at SS, which was 91 ps. Then each endpoint with less than
 8 ps of hold gets a delay buffer in front of its pin, one at a time. The
 target is 8 ps because sign-off reads shift-mode hold at FF up to 2.9 ps worse than
 the flow, and the earlier target of 2 ps left 0.3 ps at sign-off (run
-record: flat timing in every mode, and the flow against sign-off). Only the
+record: flat timing in every mode, and the flow against sign-off).
+
+Back under the functional constraints, every top register input whose hold
+path leaves a lane gets delay buffers in front of its pin until its hold is
+38 ps at every corner, 30 ps over the same target, unless its setup at SS is
+under 60 ps. The lanes' FF timing views give their clock-to-output arcs more
+than the lanes' cells read flat, because the arcs grow with the clock slew at
+the lane pin far more than the lane's tree does, and flat timing read such a
+path 29 ps worse than this session (run record: flat timing in every mode).
+The clean run put 33 buffers on 32 endpoints, most of them the table read
+registers on ``cfg_clk``. Only the
 new, resized or moved cells are legalized, with the others locked, and only
 their nets lose their wires and are routed again. The rows are then filled
 with the same procedure as the route stages of both levels
