@@ -50,7 +50,10 @@ Setup +14.2 ps (SS), hold +8.0 ps (FF), IR drop 0.55% at 33.1 mW, 24,644
 cells. These are the release 1.0 figures to the digit.
 
 A later ``signoff run --release`` of the lane on the same build compared the
-recorded figures (record: 18 of 18 items) and gave SIGNOFF PASS (28 passed).
+recorded figures (record: 18 of 18 items) and gave SIGNOFF PASS (28 passed). The
+top's ``signoff run --release`` (ten cores, from 13:10, beside the own checks
+and CI) passed every check up to DRC (3,272 s) and was stopped at 15:13 with
+its timing audits still running, so it has no verdict.
 
 Top
 ---
