@@ -95,6 +95,49 @@ proc read_parasitics {files {path ""}} {
     }
 }
 
+# The routed top with its eight lanes, linked flat, and one SPEF of the whole
+# design. Each lane's SPEF read under its instance path leaves every net that
+# crosses a lane's edge without wires, since its pin there has no leaf cell, so
+# stitch_spef.py joins the two halves of those nets first. The joined file is
+# kept beside the check's output and made again when an input is newer.
+proc read_flat_design {lane_netlist top_netlist top_spefs lane_spefs} {
+    set corner [check_corner]
+    set lanes [lane_instances $top_netlist]
+    if {[llength $lanes] != 8} {
+        fail "[llength $lanes] lane instances in $top_netlist, not 8"
+    }
+    set top_spef [dict get $top_spefs $corner]
+    set lane_spef [dict get $lane_spefs $corner]
+    set folder [file join [file dirname [file normalize [env_or CHECK_OUT build/checks/flat-timing]]] flat-spef]
+    file mkdir $folder
+    set flat $folder/adapt_top_$corner.spef
+    set inputs "$top_spef $lane_spef"
+    set stale 1
+    if {[file exists $flat] && [file exists $flat.inputs]} {
+        set stream [open $flat.inputs]
+        set recorded [string trim [read $stream]]
+        close $stream
+        set stale [expr {$recorded ne $inputs || [file mtime $flat] < [file mtime $top_spef] \
+            || [file mtime $flat] < [file mtime $lane_spef]}]
+    }
+    if {$stale} {
+        if {[catch {exec python3 scripts/checks/stitch_spef.py $top_spef $lane_spef {*}$lanes -o $flat.new} message]} {
+            fail "stitch_spef.py: $message"
+        }
+        puts $message
+        file rename -force $flat.new $flat
+        set stream [open $flat.inputs w]
+        puts $stream $inputs
+        close $stream
+    }
+    read_libraries
+    read_verilog $lane_netlist
+    read_verilog $top_netlist
+    link_design adapt_top
+    read_spef $flat
+    return $lanes
+}
+
 # Lane instances, as the top netlist names them. The linked network is read
 # flat, so they are found in the file.
 proc lane_instances {netlist} {

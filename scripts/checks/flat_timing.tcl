@@ -16,18 +16,7 @@ lassign $top_views top_netlist top_spefs top_source
 lassign $lane_views lane_netlist lane_spefs lane_source
 
 # Design
-read_libraries
-read_verilog $lane_netlist
-read_verilog $top_netlist
-link_design adapt_top -hier
-read_parasitics $top_spefs
-set lanes [lane_instances $top_netlist]
-if {[llength $lanes] != 8} {
-    fail "[llength $lanes] lane instances in $top_netlist, not 8"
-}
-foreach lane $lanes {
-    read_parasitics $lane_spefs $lane
-}
+read_flat_design $lane_netlist $top_netlist $top_spefs $lane_spefs
 read_mode adapt_top $mode
 
 # Ports left out of the constraints

@@ -90,19 +90,21 @@ if {$scope eq "lane"} {
         set basis "top not routed, its $top_stage netlist without wires[expr {$top_stage eq "place" ? " or clock tree" : ""}]"
     }
     append basis "; lanes from $lane_source"
-    read_libraries
-    read_verilog $lane_netlist
-    read_verilog $top_netlist
-    link_design adapt_top -hier
     if {[llength $top_spefs]} {
-        read_parasitics $top_spefs
-    }
-    set lanes [lane_instances $top_netlist]
-    if {[llength $lanes] != 8} {
-        fail "hierarchy: [llength $lanes] lane instances in $top_netlist, not 8"
-    }
-    foreach lane $lanes {
-        read_parasitics $lane_spefs $lane
+        read_flat_design $lane_netlist $top_netlist $top_spefs $lane_spefs
+    } else {
+        # Without the top's wires there is nothing to join at the lanes' edges.
+        read_libraries
+        read_verilog $lane_netlist
+        read_verilog $top_netlist
+        link_design adapt_top -hier
+        set lanes [lane_instances $top_netlist]
+        if {[llength $lanes] != 8} {
+            fail "hierarchy: [llength $lanes] lane instances in $top_netlist, not 8"
+        }
+        foreach lane $lanes {
+            read_parasitics $lane_spefs $lane
+        }
     }
     read_mode adapt_top func
 }
