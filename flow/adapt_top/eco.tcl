@@ -195,62 +195,6 @@ puts "Shift-mode hold: $delay_buffers delay buffers, worst hold [format %.1f [ge
 read_sdc constraints/adapt_top/func.sdc
 set_propagated_clock [all_clocks]
 
-# Lane outputs read flat
-# A lane's timing view gives each output one clock-to-output arc, and at FF
-# that arc and its output slew came out longer than the lane's own cells read
-# flat. On the release layout (commit a229f3c), the route stage's extraction
-# read u_lane1's table read into u_table_access.read_data[35] at +29.1 ps of
-# hold at FF in this session, while flat timing read +9.2 ps on the same
-# extraction and -0.05 ps on sign-off's: the lane's register launched 12 ps
-# before the view's arc and its output reached the top's first gate 6 ps
-# faster. So each top register input whose hold path leaves a lane gets delay
-# buffers in front of its pin, one at a time, until its hold here is 30 ps
-# over the endpoint target. Ports and the lanes' own inputs keep their own
-# margins. An endpoint with less setup than the floor below, at SS, is left
-# alone and named.
-set lane_target [expr {$hold_target + 30.0}]
-set setup_floor 60.0
-set lane_outputs {}
-for {set lane 0} {$lane < 8} {incr lane} {
-    lappend lane_outputs {*}[get_pins -of_objects [get_cells u_lane$lane] -filter "direction == output"]
-}
-set top_inputs [all_registers -data_pins]
-set lane_buffers 0
-set skipped {}
-for {set round 0} {$round < 400} {incr round} {
-    set path ""
-    foreach candidate [find_timing_paths -path_delay min -through $lane_outputs -to $top_inputs -group_path_count 500 \
-                           -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack \
-                           -slack_max $lane_target] {
-        set name [get_full_name [get_property $candidate endpoint]]
-        set iterm [$block findITerm $name]
-        if {$name ni $skipped && $iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] ne "adapt_lane"} {
-            set path $candidate
-            break
-        }
-    }
-    if {$path eq ""} {
-        break
-    }
-    set hold [get_property $path slack]
-    set setup [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1] 0] slack]
-    if {$setup < $setup_floor} {
-        puts [format "Lane output into %s: hold %.1f ps, setup %.1f ps, left alone" $name $hold $setup]
-        lappend skipped $name
-        continue
-    }
-    puts [format "Lane output into %s: hold %.1f ps, setup %.1f ps" $name $hold $setup]
-    set box [$iterm getBBox]
-    insert_buffer -load_pins [list $name] -buffer_cell BUFx2_ASAP7_75t_R \
-        -buffer_name lane_output_delay -net_name lane_output_net \
-        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    incr lane_buffers
-}
-if {$round == 400} {
-    error "lane outputs into the top: still under the hold target after 400 delay buffers"
-}
-puts "Lane outputs into the top: $lane_buffers delay buffers, [llength $skipped] endpoints left alone"
-
 # Legalize the new and resized cells alone
 set locked {}
 foreach inst [$block getInsts] {
