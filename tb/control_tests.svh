@@ -1190,11 +1190,40 @@ task automatic table_odd_even();
   control_phase_give_back();
 endtask
 
+// A slip right after the command moves the cfg edge that takes the lane's
+// read data one core cycle later than usual. We read the round trips' words
+// of every lane this way, because a lane that lets its read data change after
+// tbl_done passes at the usual parity.
+task automatic table_slip_reads();
+  int groups[] = '{0, 7, 3, 4, 1, 6, 2, 5};
+  int context_list[] = '{0, 63, 17, 42, 5, 31, 48, 12};
+  logic [31:0] status;
+  logic [63:0] taps;
+  string what;
+
+  control_phase_take();
+  for (int lane = 0; lane < 8; lane++) begin
+    what = $sformatf("read of lane %0d with a phase slip at the command", lane);
+    table_setup(lane, groups[lane], context_list[lane], 1'b0, '0);
+    control_write(REG_TABLE_COMMAND, 32'h1);
+    control_phase_slip();
+    core_cycles(6);
+    table_wait(status, what);
+    if (status[2:0] !== 3'b010)
+      fail($sformatf("%s: TABLE_STATUS 0x%08h, expected done", what, status));
+    taps = table_pattern(lane, groups[lane], context_list[lane], 1);
+    control_check(REG_TABLE_RDATA0, taps[31:0], '1, what);
+    control_check(REG_TABLE_RDATA1, taps[63:32], '1, what);
+  end
+  control_phase_give_back();
+endtask
+
 task automatic run_test_table();
   control_measure_clock();
   table_round_trips();
   table_busy();
   table_odd_even();
+  table_slip_reads();
 endtask
 
 // ---------------------------------------------------------------------------
