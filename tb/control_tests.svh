@@ -1854,12 +1854,37 @@ task automatic bist_from_tap();
   bist_expect_idle(128, 32'h2, "TAP request during an AXI BIST");
 endtask
 
+// A table read must leave the macro as it was. Read through a planted fault,
+// the word comes back with the stuck bit, and once the fault is taken away
+// the macro must still hold the word as written. With a healthy macro a
+// write-back of the read word would change nothing, so only a fault shows it.
+task automatic bist_read_keeps_word();
+  logic [63:0] written;
+  logic [63:0] faulty;
+  logic [63:0] taps;
+  string what;
+
+  what = "table read through a fault in lane 2 bank 5";
+  written = table_pattern(2, 5, 9, 13);
+  written[21] = 1'b0;
+  faulty = written;
+  faulty[21] = 1'b1;
+  table_write(2, 5, 9, written);
+  bist_plant_fault("u_lane2*g_bank[5].u_bank", 9, 21, 1'b1);
+  table_read(2, 5, 9, taps);
+  if (taps !== faulty)
+    fail($sformatf("%s: returns 0x%016h, expected 0x%016h", what, taps, faulty));
+  bist_clear_fault();
+  table_expect(2, 5, 9, written, {what, ", after the fault is gone"});
+endtask
+
 task automatic run_test_bist();
   control_measure_clock();
   tap_reset_trst();
   bist_clear_fault();
   bist_from_axi();
   bist_planted_faults();
+  bist_read_keeps_word();
   bist_from_tap();
 endtask
 
