@@ -306,6 +306,11 @@ def forwarding_case():
     for cycle in range(636, 643):
         one(cycle, 3, a)
     case.table(700, table_lane, TableRequest(False, 1, b))
+
+    # table write of group 6 with an update two cycles ahead and none one
+    # cycle ahead, so the write replaces the word of the copy register
+    case.table(760, table_lane, TableRequest(True, 6, c, (0, 256, -32768, 1)))
+    one(757, 0, c)
     return case
 
 
