@@ -392,9 +392,10 @@ def random_case(seed):
                 case.load(lane, group, context, taps)
 
     # Seed 2 opens with long one-sided bursts while the levels are still near
-    # their reset values: level 3 climbs into +32767 and level 0 falls into
-    # -32768. The low burst starts with a single symbol, so level 0 overshoots
-    # -32768 and must saturate, and the symbols after that sit exactly on it.
+    # their reset values: level 3 climbs into +32767, and levels 0 and 1 fall
+    # into -32768. Each low burst starts with a single symbol, so its level
+    # overshoots -32768 and must saturate, and the symbols after that sit
+    # exactly on it.
     start = 4
     if seed == 2:
         high = 16 * rng.randint(0, 3) + 4 * 3 + rng.randint(0, 3)
@@ -407,7 +408,16 @@ def random_case(seed):
             context, soft = (high, 511) if step < 60 else (low, -512)
             for slot in range(1 if step == 60 else SYMBOLS):
                 case.symbol_all(start + step, slot, make_symbol(context, soft, random_window(rng)))
-        start += 124
+
+        # Level 1 starts 104 full cycles above -32768.
+        second_low = 16 * rng.randint(0, 3) + 4 * 1 + rng.randint(0, 3)
+        for lane in range(LANES):
+            for group in range(GROUPS):
+                case.load(lane, group, second_low, [rng.randint(-3000, 3000) for _ in range(4)])
+        for step in range(120, 230):
+            for slot in range(1 if step == 120 else SYMBOLS):
+                case.symbol_all(start + step, slot, make_symbol(second_low, -512, random_window(rng)))
+        start += 234
 
     length = start + 200
     cycle = start
@@ -513,7 +523,7 @@ def main():
     for case in all_cases():
         case.run()
         if case.name == "random_seed2":
-            assert min(case.level_limits.values()) >= 2, "the bursts must saturate both levels on every lane"
+            assert min(case.level_limits.values()) >= 3, "the bursts must saturate three levels on every lane"
         path = out / f"{case.name}.vec"
         path.write_text("\n".join(case.lines()) + "\n")
         print(f"{path}: {path.stat().st_size} bytes")
