@@ -60,6 +60,7 @@
       "+test=forwarding",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=spans",
       "+test=table",
       "+test=resets",
       "+test=bist",

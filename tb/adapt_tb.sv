@@ -200,8 +200,8 @@ module adapt_tb;
   // Reset and run selection
   // Each run is started from a process of its own, so the simulator builds
   // one function per run rather than a single one holding every run.
-  typedef enum int {RUN_NONE, RUN_VIRUS, RUN_FORWARDING, RUN_FORWARDING4, RUN_RANDOM, RUN_TABLE, RUN_RESETS,
-                    RUN_BIST, RUN_TAP, RUN_REGISTERS} run_t;
+  typedef enum int {RUN_NONE, RUN_VIRUS, RUN_FORWARDING, RUN_FORWARDING4, RUN_RANDOM, RUN_SPANS, RUN_TABLE,
+                    RUN_RESETS, RUN_BIST, RUN_TAP, RUN_REGISTERS} run_t;
 
   string test_name;
   run_t  run_selected = RUN_NONE;
@@ -230,6 +230,7 @@ module adapt_tb;
       "forwarding": run_selected = RUN_FORWARDING;
       "forwarding4": run_selected = RUN_FORWARDING4;
       "random": run_selected = RUN_RANDOM;
+      "spans": run_selected = RUN_SPANS;
       "table": run_selected = RUN_TABLE;
       "resets": run_selected = RUN_RESETS;
       "bist": run_selected = RUN_BIST;
@@ -267,6 +268,12 @@ module adapt_tb;
   initial begin
     wait (run_selected == RUN_RANDOM);
     run_test_random();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_SPANS);
+    run_test_spans();
     run_done = 1'b1;
   end
 

@@ -15,6 +15,13 @@ typedef struct {
   logic [63:0] data;
 } table_entry_t;
 
+typedef struct {
+  int cycle;
+  int lane;
+  int linear_start;
+  int product_start;
+} span_entry_t;
+
 // Case contents
 int            case_banks;
 logic [7:0]    case_lanes;
@@ -33,6 +40,7 @@ int            case_end;
 table_entry_t  case_loads[$];
 table_entry_t  case_tables[$];
 table_entry_t  case_finals[$];
+span_entry_t   case_spans[$];
 logic [31:0]   stimulus_valid[int];
 logic [4255:0] stimulus_window[int];
 logic [319:0]  stimulus_soft[int];
@@ -166,6 +174,11 @@ task automatic read_case(input string path);
         stimulus_window[cycle_number] = window_row;
         stimulus_soft[cycle_number] = soft_row;
         stimulus_decision[cycle_number] = decision_row;
+      end
+      "R": begin
+        parsed = $sscanf(line, "R %d %d %d %d", cycle_number, lane, linear_start, product_start) == 4;
+        case_spans.push_back('{cycle: cycle_number, lane: lane, linear_start: linear_start,
+                               product_start: product_start});
       end
       "T": begin
         parsed = $sscanf(line, "T %d %d %d %d %d %h", cycle_number, lane, write, group, context_number,
@@ -484,6 +497,22 @@ task automatic table_traffic();
   end
 endtask
 
+// SPAN changes between bursts
+// The model takes a new SPAN from the gap's first cycle on, and the lane
+// from the write, which must be done before the next symbol reaches it.
+task automatic span_traffic();
+  int next;
+  foreach (case_spans[i]) begin
+    do @(posedge core_clk); while (cycle < traffic_start + case_spans[i].cycle);
+    datapath_write(reg_span(case_spans[i].lane), {20'b0, 4'(case_spans[i].product_start), 6'b0,
+                                                  2'(case_spans[i].linear_start)});
+    next = case_spans[i].cycle;
+    if (stimulus_valid.next(next) && cycle - traffic_start >= next)
+      fail($sformatf("SPAN of lane %0d for case cycle %0d was written %0d cycles too late", case_spans[i].lane,
+                     case_spans[i].cycle, cycle - traffic_start - next + 1));
+  end
+endtask
+
 // Sample drive, on falling edges
 realtime traffic_start_time;
 realtime traffic_end_time;
@@ -633,6 +662,7 @@ task automatic run_case(input string path, input bit continuous_stat_reads, inpu
   fork
     drive_traffic();
     table_traffic();
+    span_traffic();
     if (continuous_stat_reads)
       stat_reads_during_traffic();
     begin
@@ -678,6 +708,11 @@ task automatic run_test_random();
     seed = 1;
   void'($urandom(seed));
   run_case($sformatf("%s/random_seed%0d.vec", cases_folder, seed), 1'b0, int'($urandom_range(0, 15)));
+endtask
+
+task automatic run_test_spans();
+  void'($value$plusargs("cases=%s", cases_folder));
+  run_case({cases_folder, "/spans.vec"}, 1'b0, 0);
 endtask
 
 task automatic run_test_virus();
