@@ -88,7 +88,7 @@ class Lane:
         depth = 64 if num_banks == 8 else 128
         self.memory = [[None] * depth for _ in range(num_banks)]
         self.levels = list(LEVEL_RESET)
-        self.level_limits = 0
+        self.level_limits = [0] * 4
         self.pointer = [bank % 4 for bank in range(num_banks)]
         self.upper_next = [False] * num_banks
         self.s0 = None
@@ -189,7 +189,7 @@ class Lane:
             step = level_step(captured_settings.level_shift)
             for k in range(4):
                 moved = self.levels[k] + (up[k] - down[k]) * step
-                self.level_limits += moved != saturate16(moved)
+                self.level_limits[k] += moved != saturate16(moved)
                 self.levels[k] = saturate16(moved)
         self.s1 = stage1
 

@@ -581,7 +581,8 @@ def main():
     for case in all_cases():
         case.run()
         if case.name == "random_seed2":
-            assert min(case.level_limits.values()) >= 3, "the bursts must saturate three levels on every lane"
+            for limits in case.level_limits.values():
+                assert limits[0] and limits[1] and limits[3], "the bursts must saturate levels 0, 1 and 3 on every lane"
         path = out / f"{case.name}.vec"
         path.write_text("\n".join(case.lines()) + "\n")
         print(f"{path}: {path.stat().st_size} bytes")
