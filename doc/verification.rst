@@ -25,16 +25,20 @@ Runs
        ``FIGURE tap_updates_per_cycle`` and ``FIGURE sample_to_update_cycles``
    * - ``+test=forwarding``
      - one context per bank at distances 1, 2 and 3, table reads and writes
-       among updates of the same group and context, saturation at both ends,
-       on all eight lanes with their own settings
+       among updates of the same group and context, a table write of group 6
+       two cycles after an update of its context with none one cycle ahead,
+       saturation at both ends, on all eight lanes with their own settings
    * - ``+test=random +seed=1``, ``+seed=2``
      - random traffic on all lanes with random table accesses, every linear
        start on two lanes per run, even and odd product starts, every level
-       shift, and levels driven into saturation (seed 2)
+       shift, and levels 3, 0 and 1 driven into saturation (seed 2)
+   * - ``+test=spans``
+     - 16 bursts of full traffic on all lanes, with SPAN rewritten in the
+       gaps, so every lane takes every product start and every linear start
    * - ``+test=table``
      - table round trips started in both cfg phases, each write seen exactly
        once on the update port, reads of written data, SLVERR while busy
-       (review R1)
+       (review R1), a read of every lane with a phase slip at the command
    * - ``+test=resets``
      - each reset alone in mid-traffic with an access in the first cycle
        after it: an AXI handshake on the edge at which ``cfg_rst_n`` falls
@@ -45,7 +49,8 @@ Runs
    * - ``+test=bist``
      - March C- from AXI and from the TAP, with no fault and with a planted
        stuck-at read fault in one bank and in a whole lane; a BIST start
-       clears the adaptation enables (S4)
+       clears the adaptation enables (S4); a table read through a planted
+       fault leaves the word as written
    * - ``+test=tap``
      - IDCODE, BYPASS, an unknown instruction as BYPASS, BIST_STATUS capture
    * - ``+test=registers``
@@ -85,37 +90,74 @@ AXI and from the TAP and finds the planted read fault, and ``+test=tap``
 reads IDCODE and starts BIST and reads its status through the TAP. All 18
 items pass at both levels.
 
-Known weaknesses
-----------------
+On commit a4dfe32 the ten runs pass at both levels, in 135 us of simulated
+time together against 121 us for the nine runs before. Coverage passes at
+both levels, and the mutant draws catch 30 of 30 over all modules and 19 of
+20 in control logic at both levels, with an equivalent mutant as the one
+survivor of each control draw (see Mutants below). ``make bench-lane`` took
+4.4 min and ``make bench-top`` 10.5 min, against 4.5 and 11.2 min on commit
+4ca7c17, which is within the spread of the machine's load. The tenth run
+and the traffic added to the table, BIST, forwarding and random runs have
+not run on the netlists yet.
 
-These mutants survive, and each is a gap in the tests rather than in the
-design:
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level. At the lane a mutant sits in all eight lane instances alike, and
+at the top in one instance. The table gives the mutants that survived the
+draws on commit 4ca7c17 and what catches each of them now. Two of them are
+equivalent, because no input sequence can show them, and they stay
+survivors of the control draws.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why it survives
-   * - lane 1, product start compared with 0; lane 7, sample 17 bit 1 in the
-       product span
-     - each shows only for one product start on one lane, and three runs can
-       not give every lane all 16 starts; changing ``SPAN`` in gaps of the
-       traffic would reach them
+     - Caught by, or why it is equivalent
+   * - lane 1, product start compared with 0 (top draw)
+     - ``+test=spans``, where lane 1 takes product start 0 in burst 11
+   * - lane 7, sample 17 bit 1 in the product span of start 13 (top draw)
+     - ``+test=spans``, where lane 7 takes product start 13 in burst 10
    * - lane 3, ``tbl_rdata`` bit 38 inverted (top draw)
-     - every read-back of lane 3 passes with it; the cause was not found
-   * - the cfg reset synchronizer's second stage stuck at 1 in the AXI enable
-     - no input sequence was found that shows it, since both reset paths
-       release on the same cfg edge
-   * - bank 5 write-back enabled on a table read (lane draw)
-     - the write-back of a read holds the unchanged word
-   * - a level sum bit in the saturation value (lane draw)
-     - shows only on a downward overflow of one level
+     - ``+test=table``, in the read of lane 3 with a phase slip at the
+       command
+   * - bank 5 write enable held on a table read (lane draw)
+     - ``+test=bist``, in the table read through a planted read fault, after
+       which the word must still read as written
+   * - level 1 sum bit 16 stuck at 0 in its saturation value (lane draw)
+     - ``+test=random +seed=2``, whose third burst drives level 1 below
+       -32768
    * - bank 6 copy select during a table write (lane draw)
-     - needs an update two cycles ahead of a table write with none one cycle
-       ahead, which the forwarding case does not have for group 6
+     - ``+test=forwarding``, in the table write of group 6 two cycles after
+       an update of its context
    * - bank 0 read enable stuck at 1 (lane draw, control)
-     - only extra reads that no output uses
+     - equivalent, because every valid operation makes its own read in S3,
+       so the extra reads change ``read_word`` only after cycles without
+       ``s3_valid``, whose result no output takes
+   * - ``stage2`` of the cfg reset synchronizer stuck at 1 in
+       ``axi_enable`` (top draw, control)
+     - equivalent, because ``immediate_stage2`` is high only when
+       ``cfg_rst_n`` was high at the cfg edge before, and ``stage2`` then
+       holds that same sample
+
+The ``tbl_rdata`` mutant was the hard one to see. The inverted flop also
+feeds its own hold path, so after ``tbl_done`` the bit toggles every core
+cycle. The top takes the read data on the cfg edge two cycles after
+``tbl_done``, when the bit is right again, and the table run's phase slips
+were all on lane 5. A slip at the command moves that edge one cycle later,
+so the table run now reads one word of every lane that way.
+
+Known weaknesses
+----------------
 
 The statistics counters are not run up to their saturation at 2^32 - 1,
 because that takes too long in simulation. Bits outside the defined register
 fields are masked in the checks.
+
+A table read that writes its word back is only seen through a planted read
+fault, because with a healthy macro the word written is the word stored.
+The random runs saturate levels 0 and 1 downward and level 3 upward, and
+level 2 not at all, so the same kind of mutant in another level or
+direction would survive. Each lane is read with a phase slip at one offset
+only, and only lane 5 at every offset.
