@@ -10,7 +10,7 @@ CHECK_THREADS ?= 3
 CHECK_TIMER = openroad -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_ENV = LAYOUT_DIR=$(CHECK_LAYOUT) SIGNOFF_FULL=$(CHECK_SIGNOFF)
 
-.PHONY: checks checks-bad count slvt skew flat-timing ir-clock scan-shift four-state
+.PHONY: checks checks-bad count slvt skew flat-timing ir-clock scan-shift four-state check-views
 
 # A timing script with its log, showing the verdict lines. A script that stops
 # without one fails with a pointer to its log.
@@ -41,6 +41,33 @@ check_flat_timing = ( status=0; \
                 CHECK_MODE=$$mode CHECK_CORNER=$$corner) || status=1; \
         done; \
     done; exit $$status )
+# Timing views against their levels: the port conditions from the routed top,
+# each level's own slacks, and the slacks through each view, one corner a
+# session. The lane's views are those that the top's flow and sign-off read,
+# and the hand-off's of both levels.
+VIEWS_OUT := $(CHECK_OUT)/views
+HANDOFF_DIR ?= build/handoff
+view_session = $(call check_timer,$(CHECKS)/view_arcs.tcl,$(VIEWS_OUT)/$(1)_$(2)_$(3).log,views $(1) $(2) $(3), \
+    VIEW_LEVEL=$(1) CHECK_CORNER=$(2) VIEW_SIDE=$(if $(filter level,$(3)),level,view) VIEW_TAG=$(3) $(4))
+view_compare = python3 $(CHECKS)/views.py $(1) $(2) $(VIEWS_OUT)/slacks_$(1)_$(2)_level.txt \
+    $(VIEWS_OUT)/slacks_$(1)_$(2)_$(3).txt | sed 's/^\([A-Z]*\) views: /\1 views $(3): /'
+view_corner = ( status=0; \
+    $(call check_timer,$(CHECKS)/view_conditions.tcl,$(VIEWS_OUT)/conditions_$(1).log,views conditions $(1), \
+        CHECK_CORNER=$(1)) || exit 1; \
+    $(call view_session,adapt_lane,$(1),level) || status=1; \
+    $(call view_session,adapt_top,$(1),level) || status=1; \
+    $(call view_session,adapt_lane,$(1),layout) || status=1; \
+    $(call view_session,adapt_lane,$(1),handoff,VIEW_LIB=$(HANDOFF_DIR)/lib/adapt_lane_$(1).lib \
+        VIEW_LEF=$(HANDOFF_DIR)/lef/adapt_lane.lef) || status=1; \
+    $(call view_session,adapt_top,$(1),handoff,VIEW_LIB=$(HANDOFF_DIR)/lib/adapt_top_$(1).lib \
+        VIEW_LEF=$(HANDOFF_DIR)/lef/adapt_top.lef) || status=1; \
+    $(call view_compare,adapt_lane,$(1),layout) || status=1; \
+    $(call view_compare,adapt_lane,$(1),handoff) || status=1; \
+    $(call view_compare,adapt_top,$(1),handoff) || status=1; \
+    exit $$status )
+check_views = ( status=0; $(call view_corner,ss) > $(VIEWS_OUT)/ss.out 2>&1 & \
+    $(call view_corner,ff) > $(VIEWS_OUT)/ff.out 2>&1 || status=1; wait $$! || status=1; \
+    cat $(VIEWS_OUT)/ss.out $(VIEWS_OUT)/ff.out; exit $$status )
 check_ir_clock = python3 $(CHECKS)/ir_clock.py --layout $(CHECK_LAYOUT) --lane-ir $(CHECK_SIGNOFF)/adapt_lane/ir --top-ir $(CHECK_SIGNOFF)/adapt_top/ir
 # Verilator turns the top with its eight lanes into 640 MB of C++, about an
 # hour to compile on three threads, so the top's chains run in the simulator.
@@ -68,6 +95,9 @@ ir-clock:
 scan-shift:
 	@$(check_scan_shift)
 
+check-views:
+	@mkdir -p $(VIEWS_OUT); $(check_views)
+
 four-state:
 	@$(check_four_state)
 
@@ -78,6 +108,7 @@ checks:
 	$(check_slvt) || status=1; \
 	$(check_skew) || status=1; \
 	$(check_flat_timing) || status=1; \
+	mkdir -p $(VIEWS_OUT); $(check_views) || status=1; \
 	$(check_ir_clock) || status=1; \
 	$(check_scan_shift) || status=1; \
 	$(check_four_state) || status=1; \
@@ -101,6 +132,17 @@ bad_ir_clock = python3 $(CHECKS)/ir_clock.py --lane-ir $(CHECK_SIGNOFF)/adapt_la
 bad_scan_shift = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/scan/adapt_lane.v \
     --layout-log $(CHECK_LAYOUT)/adapt_lane/place.log --out $(BAD)/scan --jobs $(CHECK_THREADS)
 
+# The lane's slow view given as its fast one, as a session with both corners
+# loaded writes it, against the lane's fast slacks from check-views
+bad_views = ( test -f $(VIEWS_OUT)/slacks_adapt_lane_ff_level.txt \
+        || { echo "FAIL views: no $(VIEWS_OUT)/slacks_adapt_lane_ff_level.txt; run make check-views first"; exit 0; }; \
+    $(call check_timer,$(CHECKS)/view_arcs.tcl,$(BAD)/views/adapt_lane_ff_bad.log,views adapt_lane ff bad, \
+        VIEW_LEVEL=adapt_lane CHECK_CORNER=ff VIEW_SIDE=view VIEW_TAG=bad \
+        VIEW_LIB=$(CHECK_LAYOUT)/adapt_lane/views/adapt_lane_ss.lib \
+        VIEW_CONDITIONS=$(VIEWS_OUT)/conditions_adapt_lane_ff.tcl) || exit 1; \
+    python3 $(CHECKS)/views.py adapt_lane ff $(VIEWS_OUT)/slacks_adapt_lane_ff_level.txt \
+        $(BAD)/views/slacks_adapt_lane_ff_bad.txt )
+
 checks-bad:
 	@mkdir -p $(BAD)/layout/adapt_lane; status=0; \
 	$(call expect_failure,python3 $(CHECKS)/count.py adapt_lane=:$(CHECK_CASES)/lane_small.def,count); \
@@ -117,4 +159,5 @@ checks-bad:
 	$(call expect_failure,$(bad_scan_shift),scan-shift); \
 	$(call expect_failure,python3 $(CHECKS)/four_state.py --simulate "$(SIMULATE)" \
 	    --files $(CHECK_CASES)/four_state_unreset.sv --out $(BAD)/four-state,four-state); \
+	$(call expect_failure,$(bad_views),views); \
 	exit $$status
