@@ -54,9 +54,18 @@ if {$drivers} {
 }
 set_load 4 [all_outputs]
 
+# Every port budget counts from the mean clock arrival at the top's own
+# registers. Flat timing reads the lanes' registers too, which would outweigh
+# the top's six to one, so it names that reference itself.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set test [at_mean_arrival tck]
+proc port_reference {clock} {
+    if {[llength [info commands flat_port_reference]]} {
+        return [flat_port_reference $clock]
+    }
+    at_mean_arrival $clock
+}
+set core [port_reference core_clk]
+set test [port_reference tck]
 
 # Sample ports, west edge
 # Each bus is named whole, so that its bits are constrained and traced alike.
@@ -77,7 +86,7 @@ if {$mode eq "shift"} {
     set configuration_in 380
     set configuration_out 470
 } else {
-    set configuration [at_mean_arrival cfg_clk]
+    set configuration [port_reference cfg_clk]
     set configuration_in 850
     set configuration_out 850
 }

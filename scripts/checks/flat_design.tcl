@@ -147,6 +147,43 @@ proc lane_instances {netlist} {
     lsort -dictionary [lmap {line name} $names { set name }]
 }
 
+# Reference pin of a clock's port budgets in a flat session. Sign-off counts
+# the top's budgets from the mean arrival at the top's own registers, where
+# the lanes are views. Read flat, the lanes' registers would outweigh those
+# six to one, and they are clocked 40 ps earlier, so top.sdc takes the
+# register clock pin nearest the mean of the top's own registers instead.
+proc flat_port_reference {clock} {
+    set_propagated_clock [all_clocks]
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[regexp {^u_lane\d+/} $name] || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -digits 3 $pin]
+        foreach {all found early late} [regexp -all -inline {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text] {
+            if {$found eq $clock} {
+                dict set arrivals $name [list $pin [expr {($early + $late) / 2.0}]]
+            }
+        }
+    }
+    if {![dict size $arrivals]} {
+        fail "no register of the top's own is clocked by $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap {name entry} $arrivals { lindex $entry 1 }]] / [dict size $arrivals]}]
+    set best ""
+    foreach name [lsort [dict keys $arrivals]] {
+        lassign [dict get $arrivals $name] pin time
+        if {$best eq "" || abs($time - $mean) < $gap} {
+            set best $pin
+            set gap [expr {abs($time - $mean)}]
+        }
+    }
+    puts [format "NOTE %s: %s budgets from %s, %.1f ps from the mean of %d top registers" \
+        $::check $clock [get_full_name $best] $gap [dict size $arrivals]]
+    list -clock $clock -reference_pin $best
+}
+
 # Constraints read after the parasitics, with the tree built, so that port
 # delays count from the mean arrival on these wires
 proc read_mode {level mode} {
