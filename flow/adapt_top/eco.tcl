@@ -118,20 +118,17 @@ foreach port {scan_en test_mode} {
 # front of its pin instead, one at a time, until all meet hold by 8 ps at
 # every corner. Sign-off's extraction reads shift hold at FF up to 2.9 ps
 # worse than this session.
+# The shift constraints leave scan_en free, but read on top of the functional
+# ones they would keep its case value of 0, so that no path from scan_en
+# would be timed. Its case analysis is taken off first.
+unset_case_analysis [get_ports scan_en]
 read_sdc constraints/adapt_top/shift.sdc
 set_propagated_clock [all_clocks]
 
-# Shift-mode inputs read flat
-# Flat timing takes the port delays against the mean clock arrival over every
-# register, lanes included, which lies before the mean of the top's own
-# registers, since those run 40 ps after the lanes'. On the layout of commit
-# 3f8213c it read the shift-mode hold of the AXI inputs 17 ps worse than this
-# session, and on that of 8d6c91e the scan_en paths into the SE pins 29 ps
-# worse. So the AXI and scan inputs are padded on their port nets until their
-# shift-mode hold here is that much over the endpoint target below, with a few
-# ps to spare. One pad costs the AXI inputs about 30 ps of their 91 ps
-# of functional setup at SS, while the scan inputs are timed in shift mode
-# alone. The sample inputs end in the lanes, which keep the margin themselves.
+# Shift-mode inputs
+# The AXI and scan inputs are padded on their port nets until their shift-mode
+# hold meets the endpoint target below. Padding each register input behind a
+# port instead would take one buffer a register.
 set hold_target 8.0
 set port_pads 0
 foreach bterm [$block getBTerms] {
@@ -145,20 +142,12 @@ foreach bterm [$block getBTerms] {
     set head [$bterm getNet]
     set box [$bterm getBBox]
     set location [list [$box xMin] [$box yMin]]
-    # The statistics shadow registers sit behind clock gates that pass no
-    # clock in this session under the shift constraints, while sign-off times
-    # them and read scan_en into their SE pins at -45.6 ps at SS and -33.8 ps
-    # at FF (layout of commit 1d12038). This session finds no shift-mode path
-    # from scan_en at all, so scan_en takes six pads, each about 8 ps at FF and
-    # 20 ps at SS.
-    set minimum_pads [expr {$name eq "scan_en" ? 6 : 0}]
-    set flat_offset [expr {[string match axi_* $name] ? 20.0 : 34.0}]
     for {set pad 0} {$pad < 8} {incr pad} {
         set path [lindex [find_timing_paths -path_delay min -from [get_ports $name] -group_path_count 1 -sort_by_slack] 0]
         if {$path ne ""} {
             puts [format "Pad %d of %s: hold %.1f ps" $pad $name [get_property $path slack]]
         }
-        if {$pad >= $minimum_pads && ($path eq "" || [get_property $path slack] >= $hold_target + $flat_offset)} {
+        if {$path eq "" || [get_property $path slack] >= $hold_target} {
             break
         }
         set touched [list $head]
