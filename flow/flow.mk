@@ -221,10 +221,13 @@ $(TOP_LAYOUT)/eco.odb: $(TOP_LAYOUT)/eco.sha $(TOP_LAYOUT)/route.odb
 	$(call run_stage,flow/adapt_top/eco.tcl,$(@D)/eco.log)
 
 $(TOP_LAYOUT)/final.sha: FORCE
-	$(call stamp,$(TOP_FLOW) flow/adapt_top/finish.tcl,$(LAYOUT))
+	$(call stamp,$(TOP_FLOW) flow/adapt_top/finish.tcl flow/adapt_top/report.tcl,$(LAYOUT))
 
 $(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/final.sha $(TOP_LAYOUT)/eco.odb
 	$(call run_stage,flow/adapt_top/finish.tcl,$(@D)/finish.log)
+	for corner in ss ff; do \
+	    CORNER=$$corner $(call run_stage,flow/adapt_top/report.tcl,$(@D)/report_$$corner.log) || exit 1; \
+	done
 
 $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef: $(TOP_LAYOUT)/final.odb
 	@:
