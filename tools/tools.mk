@@ -22,6 +22,9 @@ EQUIV_SCRIPTS := tools/equivalence.sh
 # Layout: $(LAYOUT) SCRIPT runs one Tcl script of the flow and exits
 LAYOUT = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit
 
+# Layout tool as a timer for the project's checks: $(LAYOUT_TIMER) SCRIPT
+LAYOUT_TIMER = $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -no_splash -exit
+
 # Simulation: $(SIMULATE) FILES.. --top NAME
 SIMULATE = $(SIM_TOOL) sim
 
