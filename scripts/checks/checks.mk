@@ -14,8 +14,8 @@ CHECK_ENV = LAYOUT_DIR=$(CHECK_LAYOUT) SIGNOFF_FULL=$(CHECK_SIGNOFF)
 
 # A timing script with its log, showing the verdict lines. A script that stops
 # without one fails with a pointer to its log.
-# $(call check_timer,SCRIPT,LOG,NAME,ENVIRONMENT)
-check_timer = ( mkdir -p $(dir $(2)); $(CHECK_ENV) $(4) CHECK_OUT=$(dir $(2)) $(CHECK_TIMER) $(1) > $(2) 2>&1; \
+# $(call check_timer,SCRIPT,LOG,NAME,ENVIRONMENT[,TIMER])
+check_timer = ( mkdir -p $(dir $(2)); $(CHECK_ENV) $(4) CHECK_OUT=$(dir $(2)) $(or $(5),$(CHECK_TIMER)) $(1) > $(2) 2>&1; \
     status=$$?; grep -E '^(PASS|FAIL|NOTE) ' $(2) || echo "FAIL $(3): stopped without a verdict; see $(2)"; \
     grep -q '^PASS ' $(2) && ! grep -q '^FAIL ' $(2) && exit $$status; exit 1 )
 
@@ -44,16 +44,20 @@ check_flat_timing = ( status=0; \
 # Timing views against their levels: the port conditions from the routed top,
 # each level's own slacks, and the slacks through each view, one corner a
 # session. The lane's views are those that the top's flow and sign-off read,
-# and the hand-off's of both levels.
+# and the hand-off's of both levels. These sessions run in the timer that
+# writes the views, so that the check measures the views alone: sign-off's
+# timer reads a few of the kit's conditional arcs differently (see
+# doc/checks.rst).
 VIEWS_OUT := $(CHECK_OUT)/views
 HANDOFF_DIR ?= build/handoff
+VIEW_TIMER = $(LAYOUT_TIMER)
 view_session = $(call check_timer,$(CHECKS)/view_arcs.tcl,$(VIEWS_OUT)/$(1)_$(2)_$(3).log,views $(1) $(2) $(3), \
-    VIEW_LEVEL=$(1) CHECK_CORNER=$(2) VIEW_SIDE=$(if $(filter level,$(3)),level,view) VIEW_TAG=$(3) $(4))
+    VIEW_LEVEL=$(1) CHECK_CORNER=$(2) VIEW_SIDE=$(if $(filter level,$(3)),level,view) VIEW_TAG=$(3) $(4),$(VIEW_TIMER))
 view_compare = python3 $(CHECKS)/views.py $(1) $(2) $(VIEWS_OUT)/slacks_$(1)_$(2)_level.txt \
     $(VIEWS_OUT)/slacks_$(1)_$(2)_$(3).txt | sed 's/^\([A-Z]*\) views: /\1 views $(3): /'
 view_corner = ( status=0; \
     $(call check_timer,$(CHECKS)/view_conditions.tcl,$(VIEWS_OUT)/conditions_$(1).log,views conditions $(1), \
-        CHECK_CORNER=$(1)) || exit 1; \
+        CHECK_CORNER=$(1),$(VIEW_TIMER)) || exit 1; \
     $(call view_session,adapt_lane,$(1),level) || status=1; \
     $(call view_session,adapt_top,$(1),level) || status=1; \
     $(call view_session,adapt_lane,$(1),layout) || status=1; \
@@ -139,7 +143,7 @@ bad_views = ( test -f $(VIEWS_OUT)/slacks_adapt_lane_ff_level.txt \
     $(call check_timer,$(CHECKS)/view_arcs.tcl,$(BAD)/views/adapt_lane_ff_bad.log,views adapt_lane ff bad, \
         VIEW_LEVEL=adapt_lane CHECK_CORNER=ff VIEW_SIDE=view VIEW_TAG=bad \
         VIEW_LIB=$(CHECK_LAYOUT)/adapt_lane/views/adapt_lane_ss.lib \
-        VIEW_CONDITIONS=$(VIEWS_OUT)/conditions_adapt_lane_ff.tcl) || exit 1; \
+        VIEW_CONDITIONS=$(VIEWS_OUT)/conditions_adapt_lane_ff.tcl,$(VIEW_TIMER)) || exit 1; \
     python3 $(CHECKS)/views.py adapt_lane ff $(VIEWS_OUT)/slacks_adapt_lane_ff_level.txt \
         $(BAD)/views/slacks_adapt_lane_ff_bad.txt )
 
