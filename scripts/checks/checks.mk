@@ -99,6 +99,9 @@ ir-clock:
 scan-shift:
 	@$(check_scan_shift)
 
+# The hand-off views are among those compared.
+checks check-views: handoff
+
 check-views:
 	@mkdir -p $(VIEWS_OUT); $(check_views)
 

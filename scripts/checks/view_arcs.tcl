@@ -30,11 +30,16 @@ set first [lindex [dict values $conditions] 0]
 # Design
 read_libraries
 if {$side eq "level"} {
-    set views [routed_views $level]
-    if {![llength $views]} {
-        fail "$level: no routed netlist with its SPEF"
+    # The layout's own extraction, which the views are written from, so that
+    # the check measures the views and not two extractions.
+    set layout_out [env_or LAYOUT_DIR build/layout]/$level
+    set netlist $layout_out/final.v
+    set spef $layout_out/final.spef
+    if {![file exists $netlist] || ![file exists $spef]} {
+        fail "$level: no routed netlist with its SPEF under $layout_out"
     }
-    lassign $views netlist spefs source
+    set spefs [dict create ss $spef ff $spef]
+    set source "layout $layout_out/final"
     if {$level eq "adapt_top"} {
         read_lef [env_or VIEW_LANE_LEF build/layout/adapt_lane/views/adapt_lane.lef]
         read_liberty [env_or VIEW_LANE_LIB build/layout/adapt_lane/views/adapt_lane_$corner.lib]
