@@ -43,6 +43,13 @@ includes. Outputs and logs go to ``build/checks``.
      - setup and hold of the top with all eight lanes read flat
      - no negative slack at SS or FF in ``func``, ``shift`` and ``mbist``
      - routed netlists and SPEF of both levels
+   * - ``check-views``
+     - every input and output arc of the lane's and the top's timing views
+       against the level's own netlist and SPEF
+     - a view at most 3 ps optimistic and 10 ps pessimistic on any arc, at SS
+       and FF
+     - routed netlists and SPEF of both levels, the lane's views and the
+       hand-off views
    * - ``ir-clock``
      - drop at the lanes' clock buffers and per lane instance, both levels
        summed, and at the top's own clock cells
@@ -128,9 +135,17 @@ top's tree still has to go rather than a result.
 Flat timing
 -----------
 
-``flat_timing.tcl`` links the routed top with the routed lane netlist, reads
-the top's SPEF and the lane's SPEF on every instance, and reads the top's
-constraints of one mode (``CHECK_MODE``) with propagated clocks. Each level's
+``flat_timing.tcl`` links the routed top with the routed lane netlist, flat,
+reads one SPEF of the whole design, and reads the top's constraints of one
+mode (``CHECK_MODE``) with propagated clocks. The SPEF is made by
+``stitch_spef.py`` from the top's and the lane's, and kept in
+``build/checks/flat-spef`` until either input changes. Each net that crosses
+a lane's edge stands in both files, ending on the lane instance's pin in the
+top's and on the port in the lane's. The script joins the two halves under
+the top's net name, with the pin as an internal node. Read separately, with
+the lane's SPEF under each instance path, neither half could be annotated,
+because the pin on the lane instance has no leaf cell, and release 1.0 timed
+all 9,463 such nets without wires (runs/view_accuracy.rst). Each level's
 views come from its sign-off run (``layout/final.v`` and ``parasitics/SS.spef``
 or ``FF.spef``) when they exist, else from the layout's ``final.v`` and
 ``final.spef``. It fails with "no routed top" until the top has both.
@@ -160,11 +175,47 @@ paths from ``core_clk`` into ``cfg_clk``, which sign-off, one corner at a
 time, met.
 
 Sign-off times the top on the lane's Liberty views, which leaves out the
-paths inside the lanes and the clock arrival at their registers. The views
-also hide the lanes' registers from the mean clock arrival that the port
-delays refer to, so flat timing launches the sample inputs from another
-register than sign-off does. This run covers both, in every mode, with the SS
-and FF libraries and the uncertainty and derates that the constraints set.
+paths inside the lanes and the clock arrival at their registers. This run
+covers both, in every mode, with the SS and FF libraries and the uncertainty
+and derates that the constraints set. The port budgets count from the mean
+clock arrival at the top's own registers, as in sign-off, the layout flow and
+the timing views (doc/constraints.rst). Read flat, the lanes' registers
+would outweigh the top's, so ``flat_design.tcl`` gives ``top.sdc`` that
+reference itself (``flat_port_reference``), and each session prints the
+register pin that it takes.
+
+Timing views
+------------
+
+``make check-views`` compares each level's timing view with the level
+itself, arc by arc, at SS and at FF. ``view_conditions.tcl`` first reads the
+routed top on the lane's views and writes, for each of the eight lane
+instances, the slew at its clock pin, the slew at each input and the load on
+each output, and for the top the slews that its constraints' ``BUFx4``
+drivers give and 4 fF on each output. ``view_arcs.tcl`` then times one side
+under those conditions, with every port delay zero against the ideal clock
+edge and no uncertainty, so that each port's setup and hold slack, for its
+rising and its falling edge, is the arc itself. On the level's side it reads
+the final netlist and SPEF (the lane's with its own derates, the macros' 10%
+included, and the top with the lane's view), and on the view's side a wrapper
+that brings every pin of the view out to a port, with the parent's 5%
+derates. ``views.py`` takes the difference. A view is optimistic where its
+slack is larger, and may be so by 3 ps at most, and pessimistic by 10 ps at
+most. It prints the worst arc of each kind. A port timed on one side only
+fails the check, and a port that reaches no register on the level's side
+(the lane's ``bist_address[6]``) has no arc on either.
+
+The lane's views that the top's flow and sign-off read and the hand-off views
+of both levels are compared. Per instance the SPEF is read again after the
+loads are set, because the timer keeps a net's delays reduced for the load
+that it first timed the net with. These sessions run in the layout tool,
+which writes the views, so that the check measures the views alone. Sign-off's
+timer reads some of the kit's state-dependent arcs differently. On one
+``AO332x1_ASAP7_75t_R`` it took the fastest falling arc as 35.4 ps where the
+layout tool took 18.7 ps, and with the level timed in sign-off's timer the
+top's SS view read four AXI read-address hold arcs up to 17.4 ps pessimistic
+(runs/view_accuracy.rst). The bad input is the lane's SS view offered as its
+FF view, the error that writing a view with both corners loaded makes.
 
 Clock buffer drop
 -----------------

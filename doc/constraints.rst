@@ -73,8 +73,21 @@ own port, so only the BIST paths into the macros are timed.
 Top port budgets
 ----------------
 
-Budgets count from the mean clock arrival at the registers, with a
-``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output. Each
+Budgets count from the mean clock arrival at the top's own registers, with a
+``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output. That one
+reference holds for every interface, in sign-off, the layout flow, the timing
+views and flat timing. The AXI, test and scan ports meet the top's registers
+directly. The sample and update ports meet lane registers, but the top's
+budget of each is still referred to the top's registers, and the lane's own
+budget (below) to the lane's registers, which the clock plan puts 40 ps
+earlier. On the lanes' views the top's registers are the only ones that the
+timer sees, so ``at_mean_arrival`` gives that reference by itself. Read flat,
+the lanes' 29,456 registers would outweigh the top's 5,073 and move the
+reference about 40 ps earlier, so ``top.sdc`` asks for a reference pin
+through ``port_reference``, which flat timing answers with the register pin
+nearest the mean of the top's own registers. Release 1.0 took the mean over
+all registers in flat timing, and the top's ECO then had to pad the AXI and
+scan inputs 20 and 34 ps beyond the hold target to pass it. Each
 bus is named whole in one ``get_ports`` (``smp_window``, ``axi_wdata``),
 never by a pattern with a direction filter. The bits of a bus are then
 constrained alike, and the early sign-off run traces an input bus as one

@@ -613,31 +613,24 @@ with more than 16 loads is made a BUFx6f (a BUFx2 there gave 0.47 ns of slew).
 
 The functional constraints hold ``scan_en`` and ``test_mode`` at 0 and time
 the AXI inputs against ``cfg_clk``, so no earlier repair has seen the shift
-mode's paths from the scan and AXI inputs. Under the shift constraints at
-FF, the AXI and scan inputs first get delay buffers on their port nets,
-ahead of the port buffers, until their hold is 28 ps (AXI) or 42 ps (scan),
-because flat timing reads them 17 ps and 29 ps worse than the top alone (its
-mean clock arrival counts the lanes' registers, which run 40 ps before the
-top's). ``scan_en`` always takes six such buffers. The statistics shadow
-registers sit behind clock gates whose test enable ``test_mode`` holds, so the
-ECO's session passes no clock to them under the shift constraints and finds
-no path from ``scan_en`` at all, while sign-off read ``scan_en`` into their
-``SE`` pins at -45.6 ps at SS without the buffers. One such buffer costs an AXI input about 30 ps of its
-functional setup at SS, which was 91 ps. Then each endpoint with less than
-8 ps of hold gets a delay buffer in front of its pin, one at a time. The
-target is 8 ps because sign-off reads shift-mode hold at FF up to 2.9 ps worse than
-the flow, and the earlier target of 2 ps left 0.3 ps at sign-off (run
-record: flat timing in every mode, and the flow against sign-off).
-
-Back under the functional constraints, every top register input whose hold
-path leaves a lane gets delay buffers in front of its pin until its hold is
-38 ps at every corner, 30 ps over the same target, unless its setup at SS is
-under 60 ps. The lanes' FF timing views give their clock-to-output arcs more
-than the lanes' cells read flat, because the arcs grow with the clock slew at
-the lane pin far more than the lane's tree does, and flat timing read such a
-path 29 ps worse than this session (run record: flat timing in every mode).
-The clean run put 33 buffers on 32 endpoints, most of them the table read
-registers on ``cfg_clk``. Only the
+mode's paths from the scan and AXI inputs. The session takes the case
+analysis off ``scan_en`` and reads the shift constraints. A case value stays
+set when another constraints file is read on top, so without that step
+``scan_en`` stayed at 0 and no path from it was timed, which is why release
+1.0 put six fixed buffers on it. Under the shift constraints at FF, the AXI
+and scan inputs first get delay buffers on their port nets, ahead of the port
+buffers, until their hold is 8 ps, and then each endpoint with less than 8 ps
+of hold gets a delay buffer in front of its pin, one at a time. The target is
+8 ps because sign-off reads shift-mode hold at FF up to 2.9 ps worse than the
+flow, and the earlier target of 2 ps left 0.3 ps at sign-off (run record:
+flat timing in every mode, and the flow against sign-off). On the release 1.1
+layout ``scan_en`` read -43.0 ps and took four buffers, and the port nets
+took 54 buffers in all, against 164 with the old margins (commit b71a663). Release 1.0
+also padded the AXI and scan inputs 20 and 34 ps beyond the target and every
+top register fed from a lane 30 ps beyond it, for what flat timing read
+then. Both came from flat timing itself (its port reference, and lane edge
+nets without wires), and went once flat timing was mended
+(runs/view_accuracy.rst, doc/constraints.rst). Only the
 new, resized or moved cells are legalized, with the others locked, and only
 their nets lose their wires and are routed again. The rows are then filled
 with the same procedure as the route stages of both levels

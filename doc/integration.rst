@@ -57,15 +57,24 @@ functional mode without the slow library's driving cell on the inputs,
 because the timing model would otherwise count that cell into every input
 arc. The chip sets its own drivers.
 
-The clock-to-output arcs of these views are tables over the slew at the
-clock pin, and they grow with it far more than the block's own clock tree
-does: the lane's FF arc to ``tbl_rdata[35]`` reads 164.6 ps at 0 ps of clock
-slew and 175.4 ps at 40 ps, while its tree changed by about 1 ps
-(runs/top_flat_hold.rst). Hold read on the lane's views was therefore 29 ps
-better than hold read flat on sign-off's extraction, on a path from a lane
-output into a top register. The top keeps that margin by delay buffers on every register input
-fed from a lane; a chip that captures the top's outputs in its own registers
-should time those paths flat, or keep the same margin.
+The clock-to-output arcs are tables over the slew at the clock pin and the
+load on the output, and the setup and hold arcs over the clock slew and the
+data slew, so each view holds for any slew and load inside its tables. The
+views assume the functional mode (``scan_en`` and ``test_mode`` at 0), a
+propagated clock from an ideal edge at the clock pin, and 5% derates applied
+by the parent on top of the arcs, which are written without them.
+
+``make check-views`` measures how well they stand for their levels, arc by
+arc at SS and FF (doc/checks.rst). At the clock-pin slews (7.5 to 15.5 ps) and
+loads that the routed top gives the lanes, every arc of the lane's views lies
+within 0.8 ps on the optimistic side and 0.7 ps on the pessimistic side of
+the lane itself. The top's views, at the slews of a ``BUFx4`` driver and
+4 fF, lie within 0.2 ps and 5.7 ps (runs/view_accuracy.rst). Hold and setup
+read on the views can be taken as they are. Sign-off's timer takes the
+kit's state-dependent arcs of a few cells differently from the layout tool
+that writes the views, and reads the hold of four AXI read-address inputs up
+to 17 ps better than the top's view gives it, so the view is the safer of
+the two there.
 
 Outline and pins
 ----------------

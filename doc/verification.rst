@@ -90,7 +90,7 @@ AXI and from the TAP and finds the planted read fault, and ``+test=tap``
 reads IDCODE and starts BIST and reads its status through the TAP. All 18
 items pass at both levels.
 
-On commit a4dfe32 the ten runs pass at both levels, in 135 us of simulated
+On commit 8882dd0 the ten runs pass at both levels, in 135 us of simulated
 time together against 121 us for the nine runs before. Coverage passes at
 both levels, and the mutant draws catch 30 of 30 over all modules and 19 of
 20 in control logic at both levels, with an equivalent mutant as the one

@@ -306,6 +306,44 @@ registers lose about 30 ps against the lanes' mean arrival. That needs the
 top's registers brought level with the lanes' on the tree, or hold repair
 against the flat mean, and is left open.
 
+Release 1.1: the flow's reports one corner a session
+----------------------------------------------------
+
+The top's final reports now come from ``flow/adapt_top/report.tcl``, one
+session for each corner, as sign-off times them. On the layout of the
+release 1.1 commit, against a ``signoff run --only slack`` on the same
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow's report
+     - Sign-off
+     - Gap
+   * - setup, ``func``, SS
+     - +39.4 (``u_step_schedule.elapsed[81]`` to itself)
+     - +54.9 (``u_lane7/tbl_rdata[6]`` to ``u_table_access.read_data[6]``)
+     - +15.5
+   * - hold, ``func``, FF
+     - +9.1 (``u_table_access.tbl_wdata[21]`` to ``tbl_wdata[19]``)
+     - +6.7 (``u_register_file.gear_setting[188]`` to ``product_start[5]/SI``)
+     - -2.4
+
+The 50 ps that the two-corner session lost on ``cfg_clk`` paths is gone: on
+``u_table_access.read_data[6]`` the flow reads +57.4 ps and sign-off +54.9 ps.
+The setup gap that is left is the two timers, not the corners or the
+extraction. On the flow's own SPEF, sign-off's timer reads the flow's worst
+path at +55.4 ps where the layout tool reads +39.4 ps, and 15.2 of the 16 ps
+sit in two cells, an ``OA332x1_ASAP7_75t_R`` (75.9 ps against 64.6 ps) and an
+``AO332x1_ASAP7_75t_L`` (41.8 ps against 37.8 ps). The two timers choose
+differently among the kit's state-dependent arcs of these cells, as they do
+for the fastest arc of an ``AO332x1`` on a hold path (runs/view_accuracy.rst).
+The flow's reading is the more pessimistic one, so its setup margin is kept.
+On sign-off's SPEF, sign-off's timer reads the same path at +62.7 ps, so the
+two extractions differ by 7.3 ps there and by 2.9 ps on sign-off's worst
+path.
+
 What was not checked
 --------------------
 

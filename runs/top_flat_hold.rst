@@ -138,3 +138,55 @@ among them. The clean run at commit 1e3f367 (runs/clean_signoff.rst) rebuilt the
 final DEF from an empty build folder, and flat timing on its whole sign-off
 runs gave the same figures: FF hold +6.6 ps (``func``, ``mbist``) and
 +3.2 ps (``shift``), SS hold +21.2 ps in every mode.
+
+Release 1.1: flat timing mended, offsets removed
+------------------------------------------------
+
+The 30 ps on lane outputs, the 20 and 34 ps on the AXI and scan inputs and
+the six fixed pads on ``scan_en`` all stood in for faults that turned out to
+lie in flat timing or in the ECO session, not in the design:
+
+* flat timing left every net across a lane's edge without wires, which made
+  lane outputs look 12 to 15 ps faster than they are (runs/view_accuracy.rst);
+* flat timing took the port delays against the mean over every register,
+  lanes included, 40 ps before the top's own registers that sign-off and
+  the flow count from (doc/constraints.rst);
+* the ECO session kept the functional case value 0 on ``scan_en`` when it
+  read the shift constraints, so it saw no path from ``scan_en``.
+
+With those mended (commits 9d6b439, b71a663, 0e0a76b, c53dc4b), the ECO pads
+the AXI and scan port nets to the 8 ps target alone. ``scan_en`` read
+-43.0 ps in the session and took four buffers, and the port nets took 54
+buffers in all. No register fed from a lane is padded. On the rebuilt layout
+(commit 6f007b1, the flow's extraction), flat timing and a ``signoff run
+--only slack`` read:
+
+.. list-table:: Before (clean run, commit 1e3f367, sign-off's extraction) and after
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - flat, ``func`` and ``mbist``, SS: setup, hold
+     - +25.1 ps, +21.2 ps
+     - +17.5 ps, +21.1 ps
+   * - flat, ``func``, FF: hold
+     - +6.6 ps
+     - +9.0 ps
+   * - flat, ``shift``, SS: setup, hold
+     - +502.3 ps, +21.2 ps
+     - +237.0 ps (``scan_en`` into a lane), +21.1 ps
+   * - flat, ``shift``, FF: hold
+     - +3.2 ps (``axi_wdata[3]``)
+     - +9.0 ps (inside ``u_lane7``)
+   * - sign-off, top on the lanes' views: setup, hold
+     - +48.5 ps, +6.6 ps
+     - +54.9 ps, +6.7 ps
+   * - delay buffers of the ECO
+     - 164 on port nets (with the margins) and 33 on lane outputs
+     - 54 on port nets
+
+The worst flat hold paths now lie inside the lanes and the top, and none of
+them crosses a lane's edge. Flat setup at SS reads 7.6 ps less than before,
+on a path inside ``u_lane0`` (bank 2's write-back), because these figures
+are on the flow's extraction rather than sign-off's.
