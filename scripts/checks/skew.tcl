@@ -91,7 +91,7 @@ if {$scope eq "lane"} {
     }
     append basis "; lanes from $lane_source"
     if {[llength $top_spefs]} {
-        read_flat_design $lane_netlist $top_netlist $top_spefs $lane_spefs
+        set lanes [read_flat_design $lane_netlist $top_netlist $top_spefs $lane_spefs]
     } else {
         # Without the top's wires there is nothing to join at the lanes' edges.
         read_libraries
