@@ -96,9 +96,10 @@ both levels, and the mutant draws catch 30 of 30 over all modules and 19 of
 20 in control logic at both levels, with an equivalent mutant as the one
 survivor of each control draw (see Mutants below). ``make bench-lane`` took
 4.4 min and ``make bench-top`` 10.5 min, against 4.5 and 11.2 min on commit
-4ca7c17, which is within the spread of the machine's load. The tenth run
-and the traffic added to the table, BIST, forwarding and random runs have
-not run on the netlists yet.
+4ca7c17, which is within the spread of the machine's load. In the release
+1.1 run (runs/release_1_1_signoff.rst) sign-off's ``gatesim`` ran all ten
+runs, the new traffic included, on the synthesized and final netlists of
+both levels, and all 20 items passed at each level.
 
 Mutants
 -------

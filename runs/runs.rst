@@ -348,3 +348,19 @@ Runs
      - 0
      - 0 router violations, DRC clean on 180 of 900 windows
      - 89,066 die; 280.2 mW; IR 1.10% worst rail; 219.8 minutes in all
+   * - top rebuilt without fixed hold offsets (commit 6f007b1, runs/top_flat_hold.rst)
+     - synthesis to GDS with the ECO (54 pads on port nets, four of them on ``scan_en``), ``signoff run --only slack``, flat timing on the flow's extraction
+     - +54.9 (func, SS; flow's one-corner report +39.4)
+     - 0
+     - +6.7 (FF); flat FF +9.0 in every mode
+     - 0
+     - 0 router violations (DRC not run)
+     - 89,066 die; 6,690 of top cells; 564,534 um of wire
+   * - release 1.1, both levels (commit 36e72c7, runs/release_1_1_signoff.rst)
+     - one ``make signoff`` from an empty build folder with both whole runs as release runs, SIGNOFF PASS at both levels, records 18 of 18 and 19 of 19; own checks passed beside it
+     - lane +14.2, top +54.9 (func, SS)
+     - 0
+     - lane +8.0, top +6.7 (FF); flat FF +6.7 in every mode
+     - 0
+     - 0 router violations, DRC clean on 36 of 108 and 180 of 900 windows
+     - 89,066 die; 280.2 mW; IR 1.10% worst rail; 51,197 top cells with 8,005 port buffers
