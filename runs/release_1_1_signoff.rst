@@ -150,6 +150,12 @@ on the same build. It had not ended when this record was written, so the
 run's own exit status and the duration of the whole ``make signoff`` are
 not known here. The clean run after release 1.0 took 88 minutes for it.
 
+``make checks-bad`` on the same build (``CHECK_OUT=build/checks-parallel``,
+at 22:07) saw every check fail its bad input, the new one too:
+``FAIL views: adapt_lane FF: 37728 arcs, most optimistic +217.84 ps at
+u_lane3/upd_context[27] (output) hold rise``. Flat timing's bad input is
+weak: it fails for want of a routed top, not on a timing miss.
+
 Flat timing on sign-off's extraction now passes with its worst hold paths
 inside the top in every mode, and none of them crosses a lane's edge. The
 ``shift`` hold at FF that was +3.2 ps in the clean run (``axi_wdata[3]``,
