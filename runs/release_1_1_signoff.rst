@@ -11,7 +11,9 @@ empty build folder, and both whole sign-off runs made as release runs:
    make handoff
    make ir-report
 
-It started at 19:47. During the top's sign-off run, at 20:44, the clone was
+It started at 19:47 and ended at 23:24, after 216 minutes, with exit status
+0; ``make handoff`` and ``make ir-report`` took 23 seconds more. During the
+top's sign-off run, at 20:44, the clone was
 moved on to commit 36e72c7, which changes only ``scripts/checks/skew.tcl``:
 the hierarchy skew had lost its list of lane instances and stopped on its
 per-lane lines. No build stage and no sign-off check reads that script, and
@@ -37,7 +39,7 @@ measured (runs/top_flat_hold.rst, runs/view_accuracy.rst).
    * - the top's release run, twelve cores
      - 110.8 min (20:15 to 22:06; the timing audits ended after 6,644 s)
    * - ``make checks``, one check after another
-     - from 22:06, not ended when this record was written (see below)
+     - 78 min (22:06 to 23:24)
 
 Lane
 ----
@@ -144,11 +146,9 @@ lines of those two runs, cut to their figures:
    PASS scan-shift adapt_lane: 4 chains; adapt_top: 38 chains of 919 to 1067 flops
    PASS four-state: 112 control bits known in 88 cycles, on the RTL and on both final netlists
 
-The ``make checks`` that ``make signoff`` runs itself started at 22:06, once
-the top's sign-off had ended, and runs the same checks one after another
-on the same build. It had not ended when this record was written, so the
-run's own exit status and the duration of the whole ``make signoff`` are
-not known here. The clean run after release 1.0 took 88 minutes for it.
+The ``make checks`` that ``make signoff`` runs itself, at commit 36e72c7,
+then gave the same lines, figure for figure, the hierarchy skew included
+(SS 81.1 ps, FF 55.1 ps), and no line of the run reads FAIL.
 
 ``make checks-bad`` on the same build (``CHECK_OUT=build/checks-parallel``,
 at 22:07) saw every check fail its bad input, the new one too:

@@ -357,7 +357,7 @@ Runs
      - 0 router violations (DRC not run)
      - 89,066 die; 6,690 of top cells; 564,534 um of wire
    * - release 1.1, both levels (commit 36e72c7, runs/release_1_1_signoff.rst)
-     - one ``make signoff`` from an empty build folder with both whole runs as release runs, SIGNOFF PASS at both levels, records 18 of 18 and 19 of 19; own checks passed beside it
+     - one ``make signoff`` from an empty build folder with both whole runs as release runs, SIGNOFF PASS at both levels, records 18 of 18 and 19 of 19, every own check passes; 216 minutes, exit status 0
      - lane +14.2, top +54.9 (func, SS)
      - 0
      - lane +8.0, top +6.7 (FF); flat FF +6.7 in every mode
