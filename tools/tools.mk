@@ -8,7 +8,7 @@ EQUIV_TOOL := eqcheck
 # Threads, pinned because the machine is shared
 SYNTH_THREADS ?= 4
 EQUIV_THREADS ?= 4
-LAYOUT_THREADS ?= 6
+LAYOUT_THREADS ?= 8
 
 # Synthesis: $(SYNTHESIZE) top=NAME out=DIR files=LIST sdc=FILE [blackbox=NAME] [block_lib=FILE]
 SYNTHESIZE = $(SYNTH_TOOL) --run-record $(@D)/run.json tools/synth.tcl threads=$(SYNTH_THREADS)
