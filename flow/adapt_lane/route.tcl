@@ -110,6 +110,65 @@ if {[file exists $reports/route_drc.rpt]} {
 if {$violations} {
     error "$violations routing violations in route_drc.rpt"
 }
+
+# Slew repair on extracted wires
+# The detailed router can leave a net far longer than its global route. One
+# net from a cell west of a south macro to one east of it went round the
+# macro's north end, about 90 um for 13, and its 0.5 ns slew broke the limit.
+# So repair_design works on the extracted wires, and every net of a new,
+# resized or moved cell is routed again.
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route_repair.spef
+read_spef $out/route_repair.spef
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "Slew repair: [dict size $touched] nets routed again"
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
+set overflow [overflow_boxes $reports/route_repair_congestion.rpt]
+if {[llength $overflow]} {
+    error "global route after the slew repair left [llength $overflow] overflowing gcell edges"
+}
+fill_rows
+file delete $reports/route_repair_drc.rpt
+detailed_route -output_drc $reports/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+if {[file exists $reports/route_repair_drc.rpt]} {
+    set file [open $reports/route_repair_drc.rpt]
+    set violations [regexp -all {violation type:} [read $file]]
+    close $file
+    if {$violations} {
+        error "$violations routing violations in route_repair_drc.rpt"
+    }
+}
 check_antennas -report_file $reports/route_antennas.rpt
 
 save_stage $out route
