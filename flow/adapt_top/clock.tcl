@@ -12,8 +12,8 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
 # Mean register latency inside the routed lane at SS, from its clock pin, as
-# the hierarchy read flat gives it. The lane's own reports give 210 ps, but
-# those count the driving cell that its constraints put on the clock port,
+# the hierarchy read flat gives it. The lane's own reports give more, because
+# they count the driving cell that its constraints put on the clock port,
 # where the top drives the pin from a leaf buffer 4 um away.
 set lane_latency [expr {[info exists ::env(LANE_LATENCY)] ? $::env(LANE_LATENCY) : 193.0}]
 

@@ -118,12 +118,7 @@ foreach port {scan_en test_mode} {
 # front of its pin instead, one at a time, until all meet hold by 8 ps at
 # every corner. Sign-off's extraction reads shift hold at FF up to 2.9 ps
 # worse than this session.
-# The shift constraints leave scan_en free, but read on top of the functional
-# ones they would keep its case value of 0, so that no path from scan_en
-# would be timed. Its case analysis is taken off first.
-unset_case_analysis [get_ports scan_en]
-read_sdc constraints/adapt_top/shift.sdc
-set_propagated_clock [all_clocks]
+read_mode_constraints constraints/adapt_top/shift.sdc
 
 # Shift-mode inputs
 # The AXI and scan inputs are padded on their port nets until their shift-mode
@@ -181,13 +176,14 @@ for {set round 0} {$round < 100} {incr round} {
     incr delay_buffers
 }
 puts "Shift-mode hold: $delay_buffers delay buffers, worst hold [format %.1f [get_property $path slack]] ps"
-read_sdc constraints/adapt_top/func.sdc
-set_propagated_clock [all_clocks]
+read_mode_constraints constraints/adapt_top/func.sdc
 
 # Legalize the new and resized cells alone
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -223,6 +219,7 @@ dict for {name net} $touched {
 }
 puts "ECO cells new, resized or moved: $changed; nets rerouted: [dict size $touched]"
 file delete $reports/eco_congestion.rpt
+clear_route_markers
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set overflow [overflow_count $reports/eco_congestion.rpt]
 if {$overflow} {

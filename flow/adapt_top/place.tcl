@@ -38,15 +38,11 @@ set die [$block getDieArea]
 set region [odb::dbRegion_create $block port_margins]
 $region setRegionType EXCLUSIVE
 set margins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend margins [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]] \
-            [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
-        set margin_west [$box xMin]
-        set margin_east [$box xMax]
-    }
+foreach box [lane_boxes] {
+    lappend margins [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]] \
+        [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
 }
+lassign [lane_edges] margin_west margin_east
 foreach margin $margins {
     odb::dbBox_create $region {*}$margin
 }

@@ -10,6 +10,22 @@ proc lane_boxes {} {
     return $boxes
 }
 
+# West and east edges of the lane column in database units, from every block
+# instance, so that the grid-only drop model with its own lane stand-ins
+# finds them too
+proc lane_edges {} {
+    set block [ord::get_db_block]
+    set west [[$block getDieArea] xMax]
+    set east [[$block getDieArea] xMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set west [expr {min($west, [[$inst getBBox] xMin])}]
+            set east [expr {max($east, [[$inst getBBox] xMax])}]
+        }
+    }
+    return [list $west $east]
+}
+
 # Band of a height in database units. Band k runs from the bottom of lane k
 # to the bottom of lane k-1, and the strip is band 0.
 proc band_of {y} {
@@ -32,6 +48,16 @@ proc report_count {report pattern} {
     set count [regexp -all $pattern [read $file]]
     close $file
     return $count
+}
+
+# The router adds an incremental route's markers to those that the database
+# already holds, from this session or an earlier stage, and writes them all to
+# the new report. So the old ones go first.
+proc clear_route_markers {} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
 }
 
 proc overflow_count {report} {
@@ -69,9 +95,28 @@ proc with_touch {objects body} {
         lappend kept [$object isDoNotTouch]
         $object setDoNotTouch 0
     }
-    set code [catch {uplevel 1 $body} result options]
+    catch {uplevel 1 $body} result options
     foreach object $objects state $kept {
         $object setDoNotTouch $state
     }
     return -options $options $result
+}
+
+# Constraints of another mode in place of the current ones. read_sdc adds to
+# what is already set, so every clock goes first, and with it the port delays
+# and exceptions that name it, and so does every case value on the inputs and
+# on the lanes' pins.
+proc read_mode_constraints {sdc} {
+    unset_case_analysis [all_inputs]
+    unset_case_analysis [get_pins -of_objects [get_cells u_lane*] -filter "direction == input"]
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} {
+            delete_generated_clock $clock
+        }
+    }
+    foreach clock [all_clocks] {
+        delete_clock $clock
+    }
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
 }
