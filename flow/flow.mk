@@ -125,7 +125,7 @@ $(LANE_VIEWS)/adapt_lane_ss.lib $(LANE_VIEWS)/adapt_lane_ff.lib $(LANE_VIEWS)/ad
 
 # Top grid-only drop analysis
 $(TOP_LAYOUT)/ir_grid.sha: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/adapt_top/ir_grid.tcl flow/adapt_top/pdn.tcl,$(LAYOUT))
+	$(call stamp,$(FLOW_COMMON) flow/adapt_top/ir_grid.tcl flow/adapt_top/pdn.tcl flow/adapt_top/procs.tcl,$(LAYOUT))
 
 $(TOP_LAYOUT)/ir_grid/summary.txt: $(TOP_LAYOUT)/ir_grid.sha
 	$(call run_stage,flow/adapt_top/ir_grid.tcl,$(TOP_LAYOUT)/ir_grid.log)

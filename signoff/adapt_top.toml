@@ -86,5 +86,5 @@ reason = "fail bits held while done is high, captured by the TAP only behind the
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-sources.VDD = [["M9", 17.400, 17.400], ["M9", 17.400, 21.400], ["M9", 17.400, 25.400], ["M9", 17.400, 29.400], ["M9", 11.000, 17.400], ["M9", 11.000, 21.400], ["M9", 11.000, 25.400], ["M9", 11.000, 29.400], ["M9", 17.400, 117.400], ["M9", 17.400, 121.400], ["M9", 17.400, 125.400], ["M9", 17.400, 129.400], ["M9", 11.000, 117.400], ["M9", 11.000, 121.400], ["M9", 11.000, 125.400], ["M9", 11.000, 129.400], ["M9", 17.400, 217.400], ["M9", 17.400, 221.400], ["M9", 17.400, 225.400], ["M9", 17.400, 229.400], ["M9", 11.000, 217.400], ["M9", 11.000, 221.400], ["M9", 11.000, 225.400], ["M9", 11.000, 229.400], ["M9", 17.400, 317.400], ["M9", 17.400, 321.400], ["M9", 17.400, 325.400], ["M9", 17.400, 329.400], ["M9", 11.000, 317.400], ["M9", 11.000, 321.400], ["M9", 11.000, 325.400], ["M9", 11.000, 329.400], ["M9", 17.400, 417.400], ["M9", 17.400, 421.400], ["M9", 17.400, 425.400], ["M9", 17.400, 429.400], ["M9", 11.000, 417.400], ["M9", 11.000, 421.400], ["M9", 11.000, 425.400], ["M9", 11.000, 429.400], ["M9", 68.600, 67.400], ["M9", 68.600, 71.400], ["M9", 68.600, 75.400], ["M9", 68.600, 79.400], ["M9", 62.200, 67.400], ["M9", 62.200, 71.400], ["M9", 62.200, 75.400], ["M9", 62.200, 79.400], ["M9", 68.600, 167.400], ["M9", 68.600, 171.400], ["M9", 68.600, 175.400], ["M9", 68.600, 179.400], ["M9", 62.200, 167.400], ["M9", 62.200, 171.400], ["M9", 62.200, 175.400], ["M9", 62.200, 179.400], ["M9", 68.600, 267.400], ["M9", 68.600, 271.400], ["M9", 68.600, 275.400], ["M9", 68.600, 279.400], ["M9", 62.200, 267.400], ["M9", 62.200, 271.400], ["M9", 62.200, 275.400], ["M9", 62.200, 279.400], ["M9", 68.600, 367.400], ["M9", 68.600, 371.400], ["M9", 68.600, 375.400], ["M9", 68.600, 379.400], ["M9", 62.200, 367.400], ["M9", 62.200, 371.400], ["M9", 62.200, 375.400], ["M9", 62.200, 379.400], ["M9", 68.600, 467.400], ["M9", 68.600, 471.400], ["M9", 68.600, 475.400], ["M9", 68.600, 479.400], ["M9", 62.200, 467.400], ["M9", 62.200, 471.400], ["M9", 62.200, 475.400], ["M9", 62.200, 479.400], ["M9", 119.800, 17.400], ["M9", 119.800, 21.400], ["M9", 119.800, 25.400], ["M9", 119.800, 29.400], ["M9", 113.400, 17.400], ["M9", 113.400, 21.400], ["M9", 113.400, 25.400], ["M9", 113.400, 29.400], ["M9", 107.000, 17.400], ["M9", 107.000, 21.400], ["M9", 107.000, 25.400], ["M9", 107.000, 29.400], ["M9", 119.800, 117.400], ["M9", 119.800, 121.400], ["M9", 119.800, 125.400], ["M9", 119.800, 129.400], ["M9", 113.400, 117.400], ["M9", 113.400, 121.400], ["M9", 113.400, 125.400], ["M9", 113.400, 129.400], ["M9", 107.000, 117.400], ["M9", 107.000, 121.400], ["M9", 107.000, 125.400], ["M9", 107.000, 129.400], ["M9", 119.800, 217.400], ["M9", 119.800, 221.400], ["M9", 119.800, 225.400], ["M9", 119.800, 229.400], ["M9", 113.400, 217.400], ["M9", 113.400, 221.400], ["M9", 113.400, 225.400], ["M9", 113.400, 229.400], ["M9", 107.000, 217.400], ["M9", 107.000, 221.400], ["M9", 107.000, 225.400], ["M9", 107.000, 229.400], ["M9", 119.800, 317.400], ["M9", 119.800, 321.400], ["M9", 119.800, 325.400], ["M9", 119.800, 329.400], ["M9", 113.400, 317.400], ["M9", 113.400, 321.400], ["M9", 113.400, 325.400], ["M9", 113.400, 329.400], ["M9", 107.000, 317.400], ["M9", 107.000, 321.400], ["M9", 107.000, 325.400], ["M9", 107.000, 329.400], ["M9", 119.800, 417.400], ["M9", 119.800, 421.400], ["M9", 119.800, 425.400], ["M9", 119.800, 429.400], ["M9", 113.400, 417.400], ["M9", 113.400, 421.400], ["M9", 113.400, 425.400], ["M9", 113.400, 429.400], ["M9", 107.000, 417.400], ["M9", 107.000, 421.400], ["M9", 107.000, 425.400], ["M9", 107.000, 429.400], ["M9", 171.000, 67.400], ["M9", 171.000, 71.400], ["M9", 171.000, 75.400], ["M9", 171.000, 79.400], ["M9", 164.600, 67.400], ["M9", 164.600, 71.400], ["M9", 164.600, 75.400], ["M9", 164.600, 79.400], ["M9", 158.200, 67.400], ["M9", 158.200, 71.400], ["M9", 158.200, 75.400], ["M9", 158.200, 79.400], ["M9", 171.000, 167.400], ["M9", 171.000, 171.400], ["M9", 171.000, 175.400], ["M9", 171.000, 179.400], ["M9", 164.600, 167.400], ["M9", 164.600, 171.400], ["M9", 164.600, 175.400], ["M9", 164.600, 179.400], ["M9", 158.200, 167.400], ["M9", 158.200, 171.400], ["M9", 158.200, 175.400], ["M9", 158.200, 179.400], ["M9", 171.000, 267.400], ["M9", 171.000, 271.400], ["M9", 171.000, 275.400], ["M9", 171.000, 279.400], ["M9", 164.600, 267.400], ["M9", 164.600, 271.400], ["M9", 164.600, 275.400], ["M9", 164.600, 279.400], ["M9", 158.200, 267.400], ["M9", 158.200, 271.400], ["M9", 158.200, 275.400], ["M9", 158.200, 279.400], ["M9", 171.000, 367.400], ["M9", 171.000, 371.400], ["M9", 171.000, 375.400], ["M9", 171.000, 379.400], ["M9", 164.600, 367.400], ["M9", 164.600, 371.400], ["M9", 164.600, 375.400], ["M9", 164.600, 379.400], ["M9", 158.200, 367.400], ["M9", 158.200, 371.400], ["M9", 158.200, 375.400], ["M9", 158.200, 379.400], ["M9", 171.000, 467.400], ["M9", 171.000, 471.400], ["M9", 171.000, 475.400], ["M9", 171.000, 479.400], ["M9", 164.600, 467.400], ["M9", 164.600, 471.400], ["M9", 164.600, 475.400], ["M9", 164.600, 479.400], ["M9", 158.200, 467.400], ["M9", 158.200, 471.400], ["M9", 158.200, 475.400], ["M9", 158.200, 479.400]]
-sources.VSS = [["M9", 20.800, 67.400], ["M9", 20.800, 71.400], ["M9", 20.800, 75.400], ["M9", 20.800, 79.400], ["M9", 14.400, 67.400], ["M9", 14.400, 71.400], ["M9", 14.400, 75.400], ["M9", 14.400, 79.400], ["M9", 8.000, 67.400], ["M9", 8.000, 71.400], ["M9", 8.000, 75.400], ["M9", 8.000, 79.400], ["M9", 20.800, 167.400], ["M9", 20.800, 171.400], ["M9", 20.800, 175.400], ["M9", 20.800, 179.400], ["M9", 14.400, 167.400], ["M9", 14.400, 171.400], ["M9", 14.400, 175.400], ["M9", 14.400, 179.400], ["M9", 8.000, 167.400], ["M9", 8.000, 171.400], ["M9", 8.000, 175.400], ["M9", 8.000, 179.400], ["M9", 20.800, 267.400], ["M9", 20.800, 271.400], ["M9", 20.800, 275.400], ["M9", 20.800, 279.400], ["M9", 14.400, 267.400], ["M9", 14.400, 271.400], ["M9", 14.400, 275.400], ["M9", 14.400, 279.400], ["M9", 8.000, 267.400], ["M9", 8.000, 271.400], ["M9", 8.000, 275.400], ["M9", 8.000, 279.400], ["M9", 20.800, 367.400], ["M9", 20.800, 371.400], ["M9", 20.800, 375.400], ["M9", 20.800, 379.400], ["M9", 14.400, 367.400], ["M9", 14.400, 371.400], ["M9", 14.400, 375.400], ["M9", 14.400, 379.400], ["M9", 8.000, 367.400], ["M9", 8.000, 371.400], ["M9", 8.000, 375.400], ["M9", 8.000, 379.400], ["M9", 20.800, 467.400], ["M9", 20.800, 471.400], ["M9", 20.800, 475.400], ["M9", 20.800, 479.400], ["M9", 14.400, 467.400], ["M9", 14.400, 471.400], ["M9", 14.400, 475.400], ["M9", 14.400, 479.400], ["M9", 8.000, 467.400], ["M9", 8.000, 471.400], ["M9", 8.000, 475.400], ["M9", 8.000, 479.400], ["M9", 72.000, 17.400], ["M9", 72.000, 21.400], ["M9", 72.000, 25.400], ["M9", 72.000, 29.400], ["M9", 65.600, 17.400], ["M9", 65.600, 21.400], ["M9", 65.600, 25.400], ["M9", 65.600, 29.400], ["M9", 59.200, 17.400], ["M9", 59.200, 21.400], ["M9", 59.200, 25.400], ["M9", 59.200, 29.400], ["M9", 72.000, 117.400], ["M9", 72.000, 121.400], ["M9", 72.000, 125.400], ["M9", 72.000, 129.400], ["M9", 65.600, 117.400], ["M9", 65.600, 121.400], ["M9", 65.600, 125.400], ["M9", 65.600, 129.400], ["M9", 59.200, 117.400], ["M9", 59.200, 121.400], ["M9", 59.200, 125.400], ["M9", 59.200, 129.400], ["M9", 72.000, 217.400], ["M9", 72.000, 221.400], ["M9", 72.000, 225.400], ["M9", 72.000, 229.400], ["M9", 65.600, 217.400], ["M9", 65.600, 221.400], ["M9", 65.600, 225.400], ["M9", 65.600, 229.400], ["M9", 59.200, 217.400], ["M9", 59.200, 221.400], ["M9", 59.200, 225.400], ["M9", 59.200, 229.400], ["M9", 72.000, 317.400], ["M9", 72.000, 321.400], ["M9", 72.000, 325.400], ["M9", 72.000, 329.400], ["M9", 65.600, 317.400], ["M9", 65.600, 321.400], ["M9", 65.600, 325.400], ["M9", 65.600, 329.400], ["M9", 59.200, 317.400], ["M9", 59.200, 321.400], ["M9", 59.200, 325.400], ["M9", 59.200, 329.400], ["M9", 72.000, 417.400], ["M9", 72.000, 421.400], ["M9", 72.000, 425.400], ["M9", 72.000, 429.400], ["M9", 65.600, 417.400], ["M9", 65.600, 421.400], ["M9", 65.600, 425.400], ["M9", 65.600, 429.400], ["M9", 59.200, 417.400], ["M9", 59.200, 421.400], ["M9", 59.200, 425.400], ["M9", 59.200, 429.400], ["M9", 116.800, 67.400], ["M9", 116.800, 71.400], ["M9", 116.800, 75.400], ["M9", 116.800, 79.400], ["M9", 110.400, 67.400], ["M9", 110.400, 71.400], ["M9", 110.400, 75.400], ["M9", 110.400, 79.400], ["M9", 116.800, 167.400], ["M9", 116.800, 171.400], ["M9", 116.800, 175.400], ["M9", 116.800, 179.400], ["M9", 110.400, 167.400], ["M9", 110.400, 171.400], ["M9", 110.400, 175.400], ["M9", 110.400, 179.400], ["M9", 116.800, 267.400], ["M9", 116.800, 271.400], ["M9", 116.800, 275.400], ["M9", 116.800, 279.400], ["M9", 110.400, 267.400], ["M9", 110.400, 271.400], ["M9", 110.400, 275.400], ["M9", 110.400, 279.400], ["M9", 116.800, 367.400], ["M9", 116.800, 371.400], ["M9", 116.800, 375.400], ["M9", 116.800, 379.400], ["M9", 110.400, 367.400], ["M9", 110.400, 371.400], ["M9", 110.400, 375.400], ["M9", 110.400, 379.400], ["M9", 116.800, 467.400], ["M9", 116.800, 471.400], ["M9", 116.800, 475.400], ["M9", 116.800, 479.400], ["M9", 110.400, 467.400], ["M9", 110.400, 471.400], ["M9", 110.400, 475.400], ["M9", 110.400, 479.400], ["M9", 168.000, 17.400], ["M9", 168.000, 21.400], ["M9", 168.000, 25.400], ["M9", 168.000, 29.400], ["M9", 161.600, 17.400], ["M9", 161.600, 21.400], ["M9", 161.600, 25.400], ["M9", 161.600, 29.400], ["M9", 168.000, 117.400], ["M9", 168.000, 121.400], ["M9", 168.000, 125.400], ["M9", 168.000, 129.400], ["M9", 161.600, 117.400], ["M9", 161.600, 121.400], ["M9", 161.600, 125.400], ["M9", 161.600, 129.400], ["M9", 168.000, 217.400], ["M9", 168.000, 221.400], ["M9", 168.000, 225.400], ["M9", 168.000, 229.400], ["M9", 161.600, 217.400], ["M9", 161.600, 221.400], ["M9", 161.600, 225.400], ["M9", 161.600, 229.400], ["M9", 168.000, 317.400], ["M9", 168.000, 321.400], ["M9", 168.000, 325.400], ["M9", 168.000, 329.400], ["M9", 161.600, 317.400], ["M9", 161.600, 321.400], ["M9", 161.600, 325.400], ["M9", 161.600, 329.400], ["M9", 168.000, 417.400], ["M9", 168.000, 421.400], ["M9", 168.000, 425.400], ["M9", 168.000, 429.400], ["M9", 161.600, 417.400], ["M9", 161.600, 421.400], ["M9", 161.600, 425.400], ["M9", 161.600, 429.400]]
+sources.VDD = [["M9", 17.140, 17.400], ["M9", 17.140, 21.400], ["M9", 17.140, 25.400], ["M9", 17.140, 29.400], ["M9", 7.140, 17.400], ["M9", 7.140, 21.400], ["M9", 7.140, 25.400], ["M9", 7.140, 29.400], ["M9", 17.140, 117.400], ["M9", 17.140, 121.400], ["M9", 17.140, 125.400], ["M9", 17.140, 129.400], ["M9", 7.140, 117.400], ["M9", 7.140, 121.400], ["M9", 7.140, 125.400], ["M9", 7.140, 129.400], ["M9", 17.140, 217.400], ["M9", 17.140, 221.400], ["M9", 17.140, 225.400], ["M9", 17.140, 229.400], ["M9", 7.140, 217.400], ["M9", 7.140, 221.400], ["M9", 7.140, 225.400], ["M9", 7.140, 229.400], ["M9", 17.140, 317.400], ["M9", 17.140, 321.400], ["M9", 17.140, 325.400], ["M9", 17.140, 329.400], ["M9", 7.140, 317.400], ["M9", 7.140, 321.400], ["M9", 7.140, 325.400], ["M9", 7.140, 329.400], ["M9", 17.140, 417.400], ["M9", 17.140, 421.400], ["M9", 17.140, 425.400], ["M9", 17.140, 429.400], ["M9", 7.140, 417.400], ["M9", 7.140, 421.400], ["M9", 7.140, 425.400], ["M9", 7.140, 429.400], ["M9", 67.140, 67.400], ["M9", 67.140, 71.400], ["M9", 67.140, 75.400], ["M9", 67.140, 79.400], ["M9", 57.140, 67.400], ["M9", 57.140, 71.400], ["M9", 57.140, 75.400], ["M9", 57.140, 79.400], ["M9", 67.140, 167.400], ["M9", 67.140, 171.400], ["M9", 67.140, 175.400], ["M9", 67.140, 179.400], ["M9", 57.140, 167.400], ["M9", 57.140, 171.400], ["M9", 57.140, 175.400], ["M9", 57.140, 179.400], ["M9", 67.140, 267.400], ["M9", 67.140, 271.400], ["M9", 67.140, 275.400], ["M9", 67.140, 279.400], ["M9", 57.140, 267.400], ["M9", 57.140, 271.400], ["M9", 57.140, 275.400], ["M9", 57.140, 279.400], ["M9", 67.140, 367.400], ["M9", 67.140, 371.400], ["M9", 67.140, 375.400], ["M9", 67.140, 379.400], ["M9", 57.140, 367.400], ["M9", 57.140, 371.400], ["M9", 57.140, 375.400], ["M9", 57.140, 379.400], ["M9", 67.140, 467.400], ["M9", 67.140, 471.400], ["M9", 67.140, 475.400], ["M9", 67.140, 479.400], ["M9", 57.140, 467.400], ["M9", 57.140, 471.400], ["M9", 57.140, 475.400], ["M9", 57.140, 479.400], ["M9", 117.140, 17.400], ["M9", 117.140, 21.400], ["M9", 117.140, 25.400], ["M9", 117.140, 29.400], ["M9", 107.140, 17.400], ["M9", 107.140, 21.400], ["M9", 107.140, 25.400], ["M9", 107.140, 29.400], ["M9", 117.140, 117.400], ["M9", 117.140, 121.400], ["M9", 117.140, 125.400], ["M9", 117.140, 129.400], ["M9", 107.140, 117.400], ["M9", 107.140, 121.400], ["M9", 107.140, 125.400], ["M9", 107.140, 129.400], ["M9", 117.140, 217.400], ["M9", 117.140, 221.400], ["M9", 117.140, 225.400], ["M9", 117.140, 229.400], ["M9", 107.140, 217.400], ["M9", 107.140, 221.400], ["M9", 107.140, 225.400], ["M9", 107.140, 229.400], ["M9", 117.140, 317.400], ["M9", 117.140, 321.400], ["M9", 117.140, 325.400], ["M9", 117.140, 329.400], ["M9", 107.140, 317.400], ["M9", 107.140, 321.400], ["M9", 107.140, 325.400], ["M9", 107.140, 329.400], ["M9", 117.140, 417.400], ["M9", 117.140, 421.400], ["M9", 117.140, 425.400], ["M9", 117.140, 429.400], ["M9", 107.140, 417.400], ["M9", 107.140, 421.400], ["M9", 107.140, 425.400], ["M9", 107.140, 429.400], ["M9", 167.140, 67.400], ["M9", 167.140, 71.400], ["M9", 167.140, 75.400], ["M9", 167.140, 79.400], ["M9", 157.140, 67.400], ["M9", 157.140, 71.400], ["M9", 157.140, 75.400], ["M9", 157.140, 79.400], ["M9", 167.140, 167.400], ["M9", 167.140, 171.400], ["M9", 167.140, 175.400], ["M9", 167.140, 179.400], ["M9", 157.140, 167.400], ["M9", 157.140, 171.400], ["M9", 157.140, 175.400], ["M9", 157.140, 179.400], ["M9", 167.140, 267.400], ["M9", 167.140, 271.400], ["M9", 167.140, 275.400], ["M9", 167.140, 279.400], ["M9", 157.140, 267.400], ["M9", 157.140, 271.400], ["M9", 157.140, 275.400], ["M9", 157.140, 279.400], ["M9", 167.140, 367.400], ["M9", 167.140, 371.400], ["M9", 167.140, 375.400], ["M9", 167.140, 379.400], ["M9", 157.140, 367.400], ["M9", 157.140, 371.400], ["M9", 157.140, 375.400], ["M9", 157.140, 379.400], ["M9", 167.140, 467.400], ["M9", 167.140, 471.400], ["M9", 167.140, 475.400], ["M9", 167.140, 479.400], ["M9", 157.140, 467.400], ["M9", 157.140, 471.400], ["M9", 157.140, 475.400], ["M9", 157.140, 479.400]]
+sources.VSS = [["M9", 22.140, 67.400], ["M9", 22.140, 71.400], ["M9", 22.140, 75.400], ["M9", 22.140, 79.400], ["M9", 12.140, 67.400], ["M9", 12.140, 71.400], ["M9", 12.140, 75.400], ["M9", 12.140, 79.400], ["M9", 22.140, 167.400], ["M9", 22.140, 171.400], ["M9", 22.140, 175.400], ["M9", 22.140, 179.400], ["M9", 12.140, 167.400], ["M9", 12.140, 171.400], ["M9", 12.140, 175.400], ["M9", 12.140, 179.400], ["M9", 22.140, 267.400], ["M9", 22.140, 271.400], ["M9", 22.140, 275.400], ["M9", 22.140, 279.400], ["M9", 12.140, 267.400], ["M9", 12.140, 271.400], ["M9", 12.140, 275.400], ["M9", 12.140, 279.400], ["M9", 22.140, 367.400], ["M9", 22.140, 371.400], ["M9", 22.140, 375.400], ["M9", 22.140, 379.400], ["M9", 12.140, 367.400], ["M9", 12.140, 371.400], ["M9", 12.140, 375.400], ["M9", 12.140, 379.400], ["M9", 22.140, 467.400], ["M9", 22.140, 471.400], ["M9", 22.140, 475.400], ["M9", 22.140, 479.400], ["M9", 12.140, 467.400], ["M9", 12.140, 471.400], ["M9", 12.140, 475.400], ["M9", 12.140, 479.400], ["M9", 72.140, 17.400], ["M9", 72.140, 21.400], ["M9", 72.140, 25.400], ["M9", 72.140, 29.400], ["M9", 62.140, 17.400], ["M9", 62.140, 21.400], ["M9", 62.140, 25.400], ["M9", 62.140, 29.400], ["M9", 72.140, 117.400], ["M9", 72.140, 121.400], ["M9", 72.140, 125.400], ["M9", 72.140, 129.400], ["M9", 62.140, 117.400], ["M9", 62.140, 121.400], ["M9", 62.140, 125.400], ["M9", 62.140, 129.400], ["M9", 72.140, 217.400], ["M9", 72.140, 221.400], ["M9", 72.140, 225.400], ["M9", 72.140, 229.400], ["M9", 62.140, 217.400], ["M9", 62.140, 221.400], ["M9", 62.140, 225.400], ["M9", 62.140, 229.400], ["M9", 72.140, 317.400], ["M9", 72.140, 321.400], ["M9", 72.140, 325.400], ["M9", 72.140, 329.400], ["M9", 62.140, 317.400], ["M9", 62.140, 321.400], ["M9", 62.140, 325.400], ["M9", 62.140, 329.400], ["M9", 72.140, 417.400], ["M9", 72.140, 421.400], ["M9", 72.140, 425.400], ["M9", 72.140, 429.400], ["M9", 62.140, 417.400], ["M9", 62.140, 421.400], ["M9", 62.140, 425.400], ["M9", 62.140, 429.400], ["M9", 122.140, 67.400], ["M9", 122.140, 71.400], ["M9", 122.140, 75.400], ["M9", 122.140, 79.400], ["M9", 112.140, 67.400], ["M9", 112.140, 71.400], ["M9", 112.140, 75.400], ["M9", 112.140, 79.400], ["M9", 122.140, 167.400], ["M9", 122.140, 171.400], ["M9", 122.140, 175.400], ["M9", 122.140, 179.400], ["M9", 112.140, 167.400], ["M9", 112.140, 171.400], ["M9", 112.140, 175.400], ["M9", 112.140, 179.400], ["M9", 122.140, 267.400], ["M9", 122.140, 271.400], ["M9", 122.140, 275.400], ["M9", 122.140, 279.400], ["M9", 112.140, 267.400], ["M9", 112.140, 271.400], ["M9", 112.140, 275.400], ["M9", 112.140, 279.400], ["M9", 122.140, 367.400], ["M9", 122.140, 371.400], ["M9", 122.140, 375.400], ["M9", 122.140, 379.400], ["M9", 112.140, 367.400], ["M9", 112.140, 371.400], ["M9", 112.140, 375.400], ["M9", 112.140, 379.400], ["M9", 122.140, 467.400], ["M9", 122.140, 471.400], ["M9", 122.140, 475.400], ["M9", 122.140, 479.400], ["M9", 112.140, 467.400], ["M9", 112.140, 471.400], ["M9", 112.140, 475.400], ["M9", 112.140, 479.400], ["M9", 172.140, 17.400], ["M9", 172.140, 21.400], ["M9", 172.140, 25.400], ["M9", 172.140, 29.400], ["M9", 162.140, 17.400], ["M9", 162.140, 21.400], ["M9", 162.140, 25.400], ["M9", 162.140, 29.400], ["M9", 172.140, 117.400], ["M9", 172.140, 121.400], ["M9", 172.140, 125.400], ["M9", 172.140, 129.400], ["M9", 162.140, 117.400], ["M9", 162.140, 121.400], ["M9", 162.140, 125.400], ["M9", 162.140, 129.400], ["M9", 172.140, 217.400], ["M9", 172.140, 221.400], ["M9", 172.140, 225.400], ["M9", 172.140, 229.400], ["M9", 162.140, 217.400], ["M9", 162.140, 221.400], ["M9", 162.140, 225.400], ["M9", 162.140, 229.400], ["M9", 172.140, 317.400], ["M9", 172.140, 321.400], ["M9", 172.140, 325.400], ["M9", 172.140, 329.400], ["M9", 162.140, 317.400], ["M9", 162.140, 321.400], ["M9", 162.140, 325.400], ["M9", 162.140, 329.400], ["M9", 172.140, 417.400], ["M9", 172.140, 421.400], ["M9", 172.140, 425.400], ["M9", 172.140, 429.400], ["M9", 162.140, 417.400], ["M9", 162.140, 421.400], ["M9", 162.140, 425.400], ["M9", 162.140, 429.400]]

@@ -1,5 +1,7 @@
 # Top power grid. The grid-only drop analysis sets grid_only and brings its own design.
 
+source flow/adapt_top/procs.tcl
+
 if {![info exists grid_only]} {
     set stage_input floorplan
     source flow/adapt_top/setup.tcl
@@ -12,7 +14,7 @@ if {![info exists grid_only]} {
 set straps {
     M7 {0.544 0.096 5.4}
     M8 {2.0 1.0 6.4}
-    M9 {2.0 1.0 6.4}
+    M9 {4.0 1.0 10.0}
 }
 if {[info exists ::env(TOP_STRAPS)]} {
     set straps $::env(TOP_STRAPS)
@@ -40,14 +42,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set lane_west $die_width
-set lane_east 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set lane_west [expr {min($lane_west, [[$inst getBBox] xMin] / double($dbu))}]
-        set lane_east [expr {max($lane_east, [[$inst getBBox] xMax] / double($dbu))}]
-    }
-}
+lassign [lmap edge [lane_edges] {expr {$edge / double($dbu)}}] lane_west lane_east
 lassign [dict get $straps M7] width spacing pitch
 set pair [expr {2 * $width + $spacing}]
 set inset 0.048
@@ -63,11 +58,16 @@ foreach edge [list 0.0 $lane_east] room [list $lane_west [expr {$die_width - $la
 puts [format "M7 pairs over the lanes: %d at %.3f um" [expr {$intervals + 1}] $m7_pitch]
 
 # M8 and M9 mesh
-foreach layer {M8 M9} {
-    lassign [dict get $straps $layer] width spacing pitch
-    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing \
-        -pitch $pitch -offset [expr {$pitch / 4.0}]
-}
+# The M9 pitch divides the bump pitch and every pair is centred on a bump
+# column, so each bump lands on the same straps of its net.
+lassign [dict get $straps M8] width spacing pitch
+add_pdn_stripe -grid top -layer M8 -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4.0}]
+lassign [dict get $straps M9] width spacing pitch
+set bump_pitch 50.0
+set bump_x [expr {($die_width - $bump_pitch * int($die_width / $bump_pitch)) / 2}]
+set first_pair [expr {fmod($bump_x, $pitch)}]
+add_pdn_stripe -grid top -layer M9 -width $width -spacing $spacing -pitch $pitch \
+    -offset [expr {$first_pair - ($width + $spacing) / 2}]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
