@@ -53,7 +53,7 @@ includes. Outputs and logs go to ``build/checks``.
    * - ``ir-clock``
      - drop at the lanes' clock buffers and per lane instance, both levels
        summed, and at the top's own clock cells
-     - 1.6% at clock buffers, 2.4% per instance, at virus power
+     - 1.44% at clock buffers, 2.4% per instance, at virus power
      - sign-off's drop reports of both levels and the two DEFs
    * - ``scan-shift``
      - a pattern shifted through every scan chain
@@ -221,8 +221,9 @@ Clock buffer drop
 -----------------
 
 The drop limit is shared between the levels, because their drops add. At
-virus power the whole budget is 2.4% (3% at 1.25 times), and at clock buffers
-1.6% (2% at 1.25 times). ``ir_clock.py`` adds them up from sign-off's voltage
+virus power the whole budget is 2.4% (3% at 1.25 times). At clock buffers the
+design keeps 10% of margin under the 2% target, so the limit is 1.44% at virus
+power (1.8% at 1.25 times). ``ir_clock.py`` adds them up from sign-off's voltage
 files (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of each level's run)
 with a supply of 0.7 V:
 
@@ -237,7 +238,7 @@ with a supply of 0.7 V:
   that instance's supply pins.
 
 Each figure is judged at virus power and at 1.25 times. For example, a lane
-buffer at 0.3% under lane pins at 1.4% sums to 1.7%, over the 1.6% limit,
+buffer at 0.3% under lane pins at 1.2% sums to 1.5%, over the 1.44% limit,
 although each level meets its own share. The clock cells and the lanes'
 places come from the DEF that each sign-off run exported, so they match its
 drop report, and the lanes must be placed in R0. Every clock cell must have
@@ -343,9 +344,9 @@ Bad inputs
      - a layout folder without a routed top
      - "no routed top"
    * - ``ir-clock``
-     - the top's sign-off drop report with one top clock gate raised to 1.7%
-       and ``u_lane0``'s supply node to 1.2%, made by ``make_bad.py hot-clock``
-     - both over 2% at 1.25 times
+     - the top's sign-off drop report with one top clock gate raised to 1.5%
+       and ``u_lane0``'s supply node to 1.1%, made by ``make_bad.py hot-clock``
+     - both over 1.8% at 1.25 times, and under the 2% target
    * - ``scan-shift``
      - the routed lane with ``SE`` and ``D`` swapped on one scan flop in the
        middle of chain 0, made by ``make_bad.py swap-pins``. The trace still

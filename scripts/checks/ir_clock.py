@@ -7,7 +7,8 @@ from layout_files import CheckError, latest_stage, read_def, read_voltages, run,
 
 SUPPLY_V = 0.7
 RAILS = ("VDD", "VSS")
-CLOCK_BUFFER_PCT = 2.0
+# Clock buffers keep 10% of margin under the 2% target.
+CLOCK_BUFFER_PCT = 1.8
 INSTANCE_PCT = 3.0
 SCALE = 1.25
 
@@ -70,7 +71,7 @@ def judge(item, worst, limit_pct, where):
     first = verdict(f"{item} at 1x", pct(worst) <= limit_pct / SCALE,
                     f"{pct(worst):.2f}% of {SUPPLY_V} V at virus power, at most {limit_pct / SCALE:.2f}%, at {where}")
     second = verdict(f"{item} at {SCALE}x", SCALE * pct(worst) <= limit_pct,
-                     f"{SCALE * pct(worst):.2f}% of {SUPPLY_V} V, at most {limit_pct:.0f}%, at {where}")
+                     f"{SCALE * pct(worst):.2f}% of {SUPPLY_V} V, at most {limit_pct:.2f}%, at {where}")
     return first and second
 
 

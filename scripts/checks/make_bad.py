@@ -2,8 +2,8 @@
 
 slow-clock SPEF OUT: one leaf clock net of the SPEF gets 200 times its resistance.
 swap-pins NETLIST OUT PIN PIN: the two pins of the middle scan flop of chain 0 swap their nets.
-hot-clock IR DEF OUT: the top's drop reports with one clock gate of the top at 1.7% on VDD and
-    u_lane0's supply node at 1.2%, each more than its share.
+hot-clock IR DEF OUT: the top's drop reports with one clock gate of the top at 1.5% on VDD and
+    u_lane0's supply node at 1.1%, each over the clock buffers' 1.44% with its share.
 """
 import re
 import sys
@@ -52,7 +52,7 @@ def hot_clock(reports, def_path, target):
                    for instance, pin in net["connections"] if pin == "GCLK")
     if not gates:
         sys.exit(f"{def_path}: no clock gate")
-    raised = {gates[0]: 0.7 * (1 - 0.017), "u_lane0": 0.7 * (1 - 0.012)}
+    raised = {gates[0]: 0.7 * (1 - 0.015), "u_lane0": 0.7 * (1 - 0.011)}
     Path(target).mkdir(parents=True, exist_ok=True)
     for rail in ("VDD", "VSS"):
         lines = (Path(reports) / f"{rail}.voltage.csv").read_text().splitlines(keepends=True)
@@ -66,7 +66,7 @@ def hot_clock(reports, def_path, target):
         if rail == "VDD" and found != set(raised):
             sys.exit(f"{reports}/{rail}.voltage.csv: no row for {sorted(set(raised) - found)}")
         (Path(target) / f"{rail}.voltage.csv").write_text("".join(lines))
-    print(f"{target}: {gates[0]} at 1.7% and u_lane0 at 1.2% on VDD")
+    print(f"{target}: {gates[0]} at 1.5% and u_lane0 at 1.1% on VDD")
 
 
 if __name__ == "__main__":
