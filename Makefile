@@ -143,14 +143,17 @@ bench-banks4:
 	tail -3 $(BANKS4)/forwarding4.log
 
 # Whole runs, the lane first, because the top's levels check reads its report.
+# The top's layout goes beside the lane's sign-off, and the checks that read
+# the layouts and sign-off's extraction go beside the top's sign-off. The drop
+# check at the clock buffers reads the top's drop reports, so it comes last.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-lane || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -j2 signoff-lane $(TOP_FINAL) || status=1; \
+	$(MAKE) -j2 signoff-top checks-beside-signoff || status=1; \
+	$(MAKE) ir-clock || status=1; \
 	exit $$status
 
 LANE_FINAL ?= build/layout/adapt_lane/final.gds

@@ -10,7 +10,7 @@ CHECK_THREADS ?= 3
 CHECK_TIMER = openroad -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_ENV = LAYOUT_DIR=$(CHECK_LAYOUT) SIGNOFF_FULL=$(CHECK_SIGNOFF)
 
-.PHONY: checks checks-bad count slvt skew flat-timing ir-clock scan-shift four-state check-views
+.PHONY: checks checks-beside-signoff checks-bad count slvt skew flat-timing ir-clock scan-shift four-state check-views
 
 # A timing script with its log, showing the verdict lines. A script that stops
 # without one fails with a pointer to its log.
@@ -107,6 +107,29 @@ check-views:
 
 four-state:
 	@$(check_four_state)
+
+# Every check but the drop at the clock buffers, beside a running sign-off of
+# the top. The top's extraction comes first in that run, so the checks wait
+# for it, at most 30 minutes, and never read an earlier run's files.
+checks-beside-signoff: handoff
+	@mkdir -p $(CHECK_OUT); touch $(CHECK_OUT)/beside.start; \
+	log=$(CHECK_SIGNOFF)/adapt_top/parasitics/SS.log; \
+	for wait in $$(seq 180); do \
+	    test $$log -nt $(CHECK_OUT)/beside.start && grep -q '^SCRIPT FINISHED' $$log \
+	        && test -s $(CHECK_SIGNOFF)/adapt_top/parasitics/FF.spef && break; \
+	    sleep 10; \
+	done; \
+	test $$log -nt $(CHECK_OUT)/beside.start && grep -q '^SCRIPT FINISHED' $$log \
+	    || { echo "FAIL checks: the top's sign-off extraction did not end within 30 minutes"; exit 1; }; \
+	status=0; \
+	$(check_count) || status=1; \
+	$(check_slvt) || status=1; \
+	$(check_skew) || status=1; \
+	$(check_flat_timing) || status=1; \
+	mkdir -p $(VIEWS_OUT); $(check_views) || status=1; \
+	$(check_scan_shift) || status=1; \
+	$(check_four_state) || status=1; \
+	exit $$status
 
 # Every check, each run even when an earlier one fails
 checks:
