@@ -91,8 +91,9 @@ foreach port {scan_en test_mode} {
 
 # The north band's buffers take every scan gate along the north edge, about
 # 80 loads, which a BUFx2 drove at 0.46 ns of slew. A band buffer with more
-# than 16 loads is made a BUFx6f.
-set strong_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+# than 16 loads is made a BUFx12f. A BUFx6f left 0.34 ns in sign-off's timing
+# at the next band's buffer, at the far end of the north band's net.
+set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 foreach port {scan_en test_mode} {
     for {set band 0} {$band < 8} {incr band} {
         set buffer [$block findInst ${port}_tree$band]
