@@ -114,9 +114,11 @@ Clock skew
 ----------
 
 ``skew.tcl`` runs in ``openroad`` and measures each register's clock
-arrival at one corner, midway between early and late, as the layout's arrival
-report does. ``make skew`` runs it at SS and at FF, one session each, for
-the lane and for the hierarchy. Skew is the spread between the earliest and the latest register
+arrival at one corner, midway between early and late. It reads the arrivals
+with ``clock_arrivals`` from ``flow/common/arrival.tcl``, the procedure that
+writes the layout's arrival reports, so both give the same figure for a pin.
+``make skew`` runs it at SS and at FF, one session each, for the lane and for
+the hierarchy. Skew is the spread between the earliest and the latest register
 of a clock. Macros are not registers here, because their early clock is
 intended, and their offset from the register mean is printed beside it. Clock
 gates and the test clock (``tck``, asynchronous to the core) are left out.

@@ -1,13 +1,26 @@
 # Clock arrival at register and macro clock pins, one corner at a time
 
 # Arrival of the rising clock edge at each pin, midway between early and late,
-# as a dict of pin name and ps. Pins that the clock does not reach are left out.
-proc clock_arrivals {corner pins} {
+# as a dict of pin name and ps. A pin that several clocks reach takes the first
+# that the arrival report lists. With -by_clock the result is a dict of clock
+# name and such a dict instead, with every clock. Pins that no clock reaches
+# are left out.
+proc clock_arrivals {corner pins {grouping ""}} {
+    if {$grouping ni {"" -by_clock}} {
+        error "clock_arrivals: $grouping is not -by_clock"
+    }
     set arrivals {}
     foreach pin $pins {
         set name [get_full_name $pin]
-        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-        if {[regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        # openroad runs the command in a scope of its own, so it gets the values.
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        set edges [regexp -all -inline {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text]
+        if {$grouping eq "-by_clock"} {
+            foreach {all clock early late} $edges {
+                dict set arrivals $clock $name [expr {($early + $late) / 2.0}]
+            }
+        } elseif {[llength $edges]} {
+            lassign $edges all clock early late
             dict set arrivals $name [expr {($early + $late) / 2.0}]
         }
     }

@@ -1,5 +1,7 @@
 # Flat timing session: libraries, the levels' netlists and parasitics
 
+source flow/common/arrival.tcl
+
 # One corner a session. With several loaded, a generated clock takes the slow
 # corner's latency up to its clock gate at the fast corner too, which put
 # cfg_clk 200 ps late at FF across the hierarchy.
@@ -147,6 +149,22 @@ proc lane_instances {netlist} {
     lsort -dictionary [lmap {line name} $names { set name }]
 }
 
+# Register and macro clock pins among the given ones, clock gates left out
+proc clock_sinks {pins} {
+    set registers {}
+    set macros {}
+    foreach pin $pins {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set physical [[ord::get_db] findMaster $master]
+        if {$physical ne "NULL" && [$physical isBlock]} {
+            lappend macros $pin
+        } elseif {![string match ICG* $master]} {
+            lappend registers $pin
+        }
+    }
+    return [list $registers $macros]
+}
+
 # Reference pin of a clock's port budgets in a flat session. Sign-off counts
 # the top's budgets from the mean arrival at the top's own registers, where
 # the lanes are views. Read flat, the lanes' registers would outweigh those
@@ -154,34 +172,34 @@ proc lane_instances {netlist} {
 # register clock pin nearest the mean of the top's own registers instead.
 proc flat_port_reference {clock} {
     set_propagated_clock [all_clocks]
-    set arrivals {}
+    set pins {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        set name [get_full_name $pin]
-        if {[regexp {^u_lane\d+/} $name] || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            continue
-        }
-        with_output_to_variable text [list report_arrival -digits 3 $pin]
-        foreach {all found early late} [regexp -all -inline {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text] {
-            if {$found eq $clock} {
-                dict set arrivals $name [list $pin [expr {($early + $late) / 2.0}]]
-            }
+        if {![regexp {^u_lane\d+/} [get_full_name $pin]]} {
+            lappend pins $pin
         }
     }
-    if {![dict size $arrivals]} {
+    set registers [lindex [clock_sinks $pins] 0]
+    set by_name {}
+    foreach pin $registers {
+        dict set by_name [get_full_name $pin] $pin
+    }
+    set by_clock [clock_arrivals [check_corner] $registers -by_clock]
+    if {![dict exists $by_clock $clock]} {
         fail "no register of the top's own is clocked by $clock"
     }
-    set mean [expr {[tcl::mathop::+ {*}[lmap {name entry} $arrivals { lindex $entry 1 }]] / [dict size $arrivals]}]
+    set arrivals [dict get $by_clock $clock]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     set best ""
     foreach name [lsort [dict keys $arrivals]] {
-        lassign [dict get $arrivals $name] pin time
+        set time [dict get $arrivals $name]
         if {$best eq "" || abs($time - $mean) < $gap} {
-            set best $pin
+            set best $name
             set gap [expr {abs($time - $mean)}]
         }
     }
     puts [format "NOTE %s: %s budgets from %s, %.1f ps from the mean of %d top registers" \
-        $::check $clock [get_full_name $best] $gap [dict size $arrivals]]
-    list -clock $clock -reference_pin $best
+        $::check $clock $best $gap [dict size $arrivals]]
+    list -clock $clock -reference_pin [dict get $by_name $best]
 }
 
 # Constraints read after the parasitics, with the tree built, so that port

@@ -4,33 +4,6 @@ set check skew
 source scripts/checks/flat_design.tcl
 set scope [env_or SKEW_SCOPE lane]
 
-# Arrival at one clock pin and corner, midway between early and late, for
-# each clock that reaches it rising
-proc pin_arrivals {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    set found {}
-    foreach {all clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text] {
-        dict set found $clock [expr {($early + $late) / 2.0}]
-    }
-    return $found
-}
-
-# Register and macro clock pins, clock gates left out
-proc clock_sinks {} {
-    set registers {}
-    set macros {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        set physical [[ord::get_db] findMaster $master]
-        if {$physical ne "NULL" && [$physical isBlock]} {
-            lappend macros $pin
-        } elseif {![string match ICG* $master]} {
-            lappend registers $pin
-        }
-    }
-    return [list $registers $macros]
-}
-
 proc spread {values} {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
@@ -110,40 +83,29 @@ if {$scope eq "lane"} {
 }
 
 # Arrivals
-lassign [clock_sinks] registers macros
+lassign [clock_sinks [all_registers -edge_triggered -clock_pins]] registers macros
 if {![llength $registers]} {
     fail "$label: no register clock pins found"
 }
 set corner [check_corner]
-set passed 1
 set worst 0.0
 set words {}
-set by_clock {}
-foreach pin $registers {
-    dict for {clock time} [pin_arrivals $pin $corner] {
-        dict lappend by_clock $clock $time
-    }
-}
+set by_clock [clock_arrivals $corner $registers -by_clock]
 if {![dict exists $by_clock core_clk]} {
     fail "$label: core_clk reaches no register at $corner"
 }
-dict for {clock times} $by_clock {
+dict for {clock arrivals} $by_clock {
     # The test clock is asynchronous to the core and has no skew target.
     if {$clock eq "tck"} {
         continue
     }
-    lassign [spread $times] skew low high mean
+    lassign [spread [dict values $arrivals]] skew low high mean
     set worst [expr {max($worst, $skew)}]
-    lappend words [format "%s %s %.1f ps over %d registers" [string toupper $corner] $clock $skew [llength $times]]
+    lappend words [format "%s %s %.1f ps over %d registers" [string toupper $corner] $clock $skew [dict size $arrivals]]
     if {$clock eq "core_clk"} {
-        set offsets {}
-        foreach pin $macros {
-            set arrival [pin_arrivals $pin $corner]
-            if {[dict exists $arrival core_clk]} {
-                lappend offsets [expr {[dict get $arrival core_clk] - $mean}]
-            }
-        }
-        if {[llength $offsets]} {
+        set macro_arrivals [clock_arrivals $corner $macros -by_clock]
+        if {[dict exists $macro_arrivals core_clk]} {
+            set offsets [lmap time [dict values [dict get $macro_arrivals core_clk]] { expr {$time - $mean} }]
             puts [format "NOTE skew %s: %s macro clock pins %+.1f to %+.1f ps from the register mean (%d pins)" \
                 $label [string toupper $corner] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
                 [llength $offsets]]
@@ -154,15 +116,7 @@ dict for {clock times} $by_clock {
 # Per lane instance, for the hierarchy
 if {$scope ne "lane"} {
     foreach lane $lanes {
-        set times {}
-        foreach pin $registers {
-            if {[string match $lane/* [get_full_name $pin]]} {
-                set arrival [pin_arrivals $pin $corner]
-                if {[dict exists $arrival core_clk]} {
-                    lappend times [dict get $arrival core_clk]
-                }
-            }
-        }
+        set times [dict values [dict filter [dict get $by_clock core_clk] key $lane/*]]
         if {[llength $times]} {
             lassign [spread $times] skew low high mean
             puts [format "NOTE skew %s: %s %s %.1f ps inside, mean arrival %.1f ps" $label [string toupper $corner] \
