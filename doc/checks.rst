@@ -184,7 +184,10 @@ clock arrival at the top's own registers, as in sign-off, the layout flow and
 the timing views (doc/constraints.rst). Read flat, the lanes' registers
 would outweigh the top's, so ``flat_design.tcl`` gives ``top.sdc`` that
 reference itself (``flat_port_reference``), and each session prints the
-register pin that it takes.
+register pin that it takes. ``top.sdc`` asks for the references of
+``core_clk``, ``tck`` and ``cfg_clk`` before the clocks are propagated, so the
+first request propagates them and measures all three clocks in one pass over
+the top's 6,491 registers. The later requests take their pin from that pass.
 
 Timing views
 ------------

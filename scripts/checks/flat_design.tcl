@@ -170,42 +170,61 @@ proc clock_sinks {pins} {
 # the lanes are views. Read flat, the lanes' registers would outweigh those
 # six to one, and they are clocked 40 ps earlier, so top.sdc takes the
 # register clock pin nearest the mean of the top's own registers instead.
+# The first call measures every clock in one pass and keeps the references.
 proc flat_port_reference {clock} {
-    set_propagated_clock [all_clocks]
-    set pins {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {![regexp {^u_lane\d+/} [get_full_name $pin]]} {
-            lappend pins $pin
+    global flat_references
+    if {![info exists flat_references]} {
+        # The clocks are propagated here because the SDC asks for its
+        # references before read_mode could do so.
+        set_propagated_clock [all_clocks]
+        set pins {}
+        foreach pin [all_registers -edge_triggered -clock_pins] {
+            if {![regexp {^u_lane\d+/} [get_full_name $pin]]} {
+                lappend pins $pin
+            }
+        }
+        set registers [lindex [clock_sinks $pins] 0]
+        set by_name {}
+        foreach pin $registers {
+            dict set by_name [get_full_name $pin] $pin
+        }
+
+        set flat_references {}
+        dict for {measured arrivals} [clock_arrivals [check_corner] $registers -by_clock] {
+            set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+            set best ""
+            foreach name [lsort [dict keys $arrivals]] {
+                set time [dict get $arrivals $name]
+                if {$best eq "" || abs($time - $mean) < $gap} {
+                    set best $name
+                    set gap [expr {abs($time - $mean)}]
+                }
+            }
+            dict set flat_references $measured [list [dict get $by_name $best] $gap [dict size $arrivals]]
         }
     }
-    set registers [lindex [clock_sinks $pins] 0]
-    set by_name {}
-    foreach pin $registers {
-        dict set by_name [get_full_name $pin] $pin
-    }
-    set by_clock [clock_arrivals [check_corner] $registers -by_clock]
-    if {![dict exists $by_clock $clock]} {
+
+    if {![dict exists $flat_references $clock]} {
         fail "no register of the top's own is clocked by $clock"
     }
-    set arrivals [dict get $by_clock $clock]
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-    set best ""
-    foreach name [lsort [dict keys $arrivals]] {
-        set time [dict get $arrivals $name]
-        if {$best eq "" || abs($time - $mean) < $gap} {
-            set best $name
-            set gap [expr {abs($time - $mean)}]
-        }
-    }
+    lassign [dict get $flat_references $clock] pin gap count
     puts [format "NOTE %s: %s budgets from %s, %.1f ps from the mean of %d top registers" \
-        $::check $clock $best $gap [dict size $arrivals]]
-    list -clock $clock -reference_pin [dict get $by_name $best]
+        $::check $clock [get_full_name $pin] $gap $count]
+    list -clock $clock -reference_pin $pin
 }
 
 # Constraints read after the parasitics, with the tree built, so that port
-# delays count from the mean arrival on these wires
+# delays count from the mean arrival on these wires. Both reference procs
+# (flat_port_reference and the one that lane.sdc sources) propagate every
+# clock before they measure, so the clocks are only checked here.
 proc read_mode {level mode} {
+    global flat_references
+    unset -nocomplain flat_references
     set ::clock_tree_built 1
     read_sdc constraints/$level/$mode.sdc
-    set_propagated_clock [all_clocks]
+    foreach clock [all_clocks] {
+        if {![$clock is_propagated]} {
+            fail "[get_property $clock name] is still an ideal clock after constraints/$level/$mode.sdc"
+        }
+    }
 }
