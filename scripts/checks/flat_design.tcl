@@ -43,22 +43,21 @@ proc fail {message} {
     exit 1
 }
 
-# Routed views of a level: the netlist and one SPEF per corner, taken from
-# the sign-off run when it has them, else from the layout flow. Returns an
-# empty list when the level is not routed.
+# Routed views of a level: the netlist and the session's corner's SPEF, taken
+# from the sign-off run when it has both corners, else from the layout flow.
+# Returns an empty list when the level is not routed.
 proc routed_views {level} {
     set signoff_out [env_or SIGNOFF_FULL build/signoff-full]/$level
     set layout_out [env_or LAYOUT_DIR build/layout]/$level
     set netlist $signoff_out/layout/final.v
     if {[file exists $netlist] && [file exists $signoff_out/parasitics/SS.spef] \
             && [file exists $signoff_out/parasitics/FF.spef]} {
-        return [list $netlist [dict create ss $signoff_out/parasitics/SS.spef ff $signoff_out/parasitics/FF.spef] \
-            "sign-off run $signoff_out"]
+        return [list $netlist $signoff_out/parasitics/[string toupper [check_corner]].spef "sign-off run $signoff_out"]
     }
     set netlist $layout_out/final.v
     set spef $layout_out/final.spef
     if {[file exists $netlist] && [file exists $spef]} {
-        return [list $netlist [dict create ss $spef ff $spef] "layout $layout_out/final"]
+        return [list $netlist $spef "layout $layout_out/final"]
     }
     return {}
 }
@@ -87,29 +86,17 @@ proc placed_netlist {level} {
     return {}
 }
 
-# Parasitics of the session's corner, on the top or under one lane instance
-proc read_parasitics {files {path ""}} {
-    set spef [dict get $files [check_corner]]
-    if {$path eq ""} {
-        read_spef $spef
-    } else {
-        read_spef -path $path $spef
-    }
-}
-
 # The routed top with its eight lanes, linked flat, and one SPEF of the whole
 # design. Each lane's SPEF read under its instance path leaves every net that
 # crosses a lane's edge without wires, since its pin there has no leaf cell, so
 # stitch_spef.py joins the two halves of those nets first. The joined file is
 # kept beside the check's output and made again when an input is newer.
-proc read_flat_design {lane_netlist top_netlist top_spefs lane_spefs} {
+proc read_flat_design {lane_netlist top_netlist top_spef lane_spef} {
     set corner [check_corner]
     set lanes [lane_instances $top_netlist]
     if {[llength $lanes] != 8} {
         fail "[llength $lanes] lane instances in $top_netlist, not 8"
     }
-    set top_spef [dict get $top_spefs $corner]
-    set lane_spef [dict get $lane_spefs $corner]
     set folder [file join [file dirname [file normalize [env_or CHECK_OUT build/checks/flat-timing]]] flat-spef]
     file mkdir $folder
     set flat $folder/adapt_top_$corner.spef

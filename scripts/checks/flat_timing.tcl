@@ -12,11 +12,11 @@ set lane_views [routed_views adapt_lane]
 if {![llength $lane_views]} {
     fail "no routed lane (no final netlist with its SPEF under [env_or SIGNOFF_FULL build/signoff-full]/adapt_lane or [env_or LAYOUT_DIR build/layout]/adapt_lane)"
 }
-lassign $top_views top_netlist top_spefs top_source
-lassign $lane_views lane_netlist lane_spefs lane_source
+lassign $top_views top_netlist top_spef top_source
+lassign $lane_views lane_netlist lane_spef lane_source
 
 # Design
-read_flat_design $lane_netlist $top_netlist $top_spefs $lane_spefs
+read_flat_design $lane_netlist $top_netlist $top_spef $lane_spef
 read_mode adapt_top $mode
 
 # Ports left out of the constraints

@@ -16,11 +16,11 @@ if {$scope eq "lane"} {
     set label adapt_lane
     set views [routed_views adapt_lane]
     if {[llength $views]} {
-        lassign $views netlist spefs source
+        lassign $views netlist spef source
         read_libraries
         read_verilog $netlist
         link_design adapt_lane
-        read_parasitics $spefs
+        read_spef $spef
         set basis "routed, $source"
     } else {
         set layout_out [env_or LAYOUT_DIR build/layout]/adapt_lane
@@ -48,10 +48,10 @@ if {$scope eq "lane"} {
     if {![llength $lane_views]} {
         fail "hierarchy: no routed lane, so the lanes' trees have no wires"
     }
-    lassign $lane_views lane_netlist lane_spefs lane_source
+    lassign $lane_views lane_netlist lane_spef lane_source
     set top_views [routed_views adapt_top]
     if {[llength $top_views]} {
-        lassign $top_views top_netlist top_spefs top_source
+        lassign $top_views top_netlist top_spef top_source
         set basis "routed top from $top_source"
     } else {
         set placed [placed_netlist adapt_top]
@@ -59,12 +59,12 @@ if {$scope eq "lane"} {
             fail "hierarchy: no routed or placed top netlist"
         }
         lassign $placed top_netlist top_stage
-        set top_spefs {}
+        set top_spef ""
         set basis "top not routed, its $top_stage netlist without wires[expr {$top_stage eq "place" ? " or clock tree" : ""}]"
     }
     append basis "; lanes from $lane_source"
-    if {[llength $top_spefs]} {
-        set lanes [read_flat_design $lane_netlist $top_netlist $top_spefs $lane_spefs]
+    if {$top_spef ne ""} {
+        set lanes [read_flat_design $lane_netlist $top_netlist $top_spef $lane_spef]
     } else {
         # Without the top's wires there is nothing to join at the lanes' edges.
         read_libraries
@@ -76,7 +76,7 @@ if {$scope eq "lane"} {
             fail "hierarchy: [llength $lanes] lane instances in $top_netlist, not 8"
         }
         foreach lane $lanes {
-            read_parasitics $lane_spefs $lane
+            read_spef -path $lane $lane_spef
         }
     }
     read_mode adapt_top func

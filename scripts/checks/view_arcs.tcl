@@ -38,7 +38,6 @@ if {$side eq "level"} {
     if {![file exists $netlist] || ![file exists $spef]} {
         fail "$level: no routed netlist with its SPEF under $layout_out"
     }
-    set spefs [dict create ss $spef ff $spef]
     set source "layout $layout_out/final"
     if {$level eq "adapt_top"} {
         read_lef [env_or VIEW_LANE_LEF build/layout/adapt_lane/views/adapt_lane.lef]
@@ -46,7 +45,7 @@ if {$side eq "level"} {
     }
     read_verilog $netlist
     link_design $level
-    read_parasitics $spefs
+    read_spef $spef
 } elseif {$side eq "view"} {
     set lib [env_or VIEW_LIB build/layout/adapt_lane/views/adapt_lane_$corner.lib]
     if {![file exists $lib]} {
@@ -205,7 +204,7 @@ dict for {instance given} $conditions {
     # A net's delays reduced from the SPEF stay those of the load it was
     # first timed with, even after set_load, so the SPEF is read again.
     if {$side eq "level"} {
-        read_parasitics $spefs
+        read_spef $spef
     }
     foreach port [concat $inputs $outputs] {
         set words [list $instance [get_full_name $port] [get_property $port direction]]

@@ -12,14 +12,14 @@ set views [routed_views adapt_top]
 if {![llength $views]} {
     fail "no routed top netlist with its SPEF"
 }
-lassign $views netlist spefs source
+lassign $views netlist spef source
 read_libraries
 read_lef [env_or VIEW_LANE_LEF build/layout/adapt_lane/views/adapt_lane.lef]
 set lane_lib [env_or VIEW_LANE_LIB build/layout/adapt_lane/views/adapt_lane_$corner.lib]
 read_liberty $lane_lib
 read_verilog $netlist
 link_design adapt_top
-read_parasitics $spefs
+read_spef $spef
 read_mode adapt_top func
 
 # Largest total capacitance on a net, from report_net
