@@ -346,8 +346,10 @@ Bad inputs
        made by ``make_bad.py slow-clock``
      - spread over 80 ps
    * - ``flat-timing``
-     - a layout folder without a routed top
-     - "no routed top"
+     - the routed design at SS in ``func``, with the first lane output net of
+       the stitched SPEF stretched to 5 kOhm and 200 fF, made by
+       ``make_bad.py long-wire``
+     - negative setup slack through that net
    * - ``ir-clock``
      - the top's sign-off drop report with one top clock gate raised to 1.5%
        and ``u_lane0``'s supply node to 1.1%, made by ``make_bad.py hot-clock``
@@ -361,6 +363,17 @@ Bad inputs
      - ``tests/cases/checks/four_state_unreset.sv``, a stand-in top whose
        ``axi_bvalid`` comes from a register without reset
      - ``axi_bvalid`` unknown
+
+The bad input of flat timing is made from the stitched SPEF that
+``make flat-timing`` leaves in ``build/checks/flat-spef``, so that target must
+have run first. A lane output net is one that meets a lane's edge at a join
+node and is driven from inside the lane. The spoiled copy goes to
+``build/checks/bad/flat-spef`` with the record of its inputs, where the
+session looks for its stitched SPEF and takes it as current. Every other view
+comes from the build, so the check fails on its timing verdict and not on a
+missing file. On release 1.1 the stretched net carries bit 0 of ``u_lane0``'s
+table read data, and setup into ``u_table_access.read_data[0]`` misses by
+630.4 ps.
 
 What the checks leave out
 -------------------------

@@ -155,8 +155,15 @@ expect_failure = if $(1) > $(BAD)/$(2).log 2>&1; then cat $(BAD)/$(2).log; \
 # and one lane's supply node above their shares.
 bad_skew = $(call check_timer,$(CHECKS)/skew.tcl,$(BAD)/skew/lane.log,skew adapt_lane, \
     SKEW_SCOPE=lane CHECK_CORNER=ss LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
-bad_flat_timing = $(call check_timer,$(CHECKS)/flat_timing.tcl,$(BAD)/flat-timing/timing.log,flat-timing, \
-    CHECK_MODE=func CHECK_CORNER=ss LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
+
+# The routed design with one lane output net of the stitched SPEF stretched to
+# a long wire. The spoiled file goes where flat_timing.tcl keeps its stitched
+# SPEF, with the record of its inputs, so that the session takes it as current
+# and reads every other view from the real build.
+BAD_FLAT_SPEF := $(BAD)/flat-spef/adapt_top_ss.spef
+bad_flat_timing = ( test -f $(BAD_FLAT_SPEF) || { echo "FAIL flat-timing: no $(BAD_FLAT_SPEF)"; exit 0; }; \
+    $(call check_timer,$(CHECKS)/flat_timing.tcl,$(BAD)/flat-timing/timing.log,flat-timing, \
+        CHECK_MODE=func CHECK_CORNER=ss) )
 bad_ir_clock = python3 $(CHECKS)/ir_clock.py --lane-ir $(CHECK_SIGNOFF)/adapt_lane/ir --top-ir $(BAD)/ir-clock/top \
     --top-def $(CHECK_SIGNOFF)/adapt_top/layout/final.def
 bad_scan_shift = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/scan/adapt_lane.v \
@@ -180,6 +187,12 @@ checks-bad:
 	python3 $(CHECKS)/make_bad.py slow-clock $(CHECK_LAYOUT)/adapt_lane/final.spef $(BAD)/layout/adapt_lane/final.spef \
 	    && ln -sf $(abspath $(CHECK_LAYOUT)/adapt_lane/final.v) $(BAD)/layout/adapt_lane/final.v || status=1; \
 	$(call expect_failure,$(bad_skew),skew); \
+	rm -f $(BAD_FLAT_SPEF); \
+	if test -f $(CHECK_OUT)/flat-spef/adapt_top_ss.spef; then \
+	    python3 $(CHECKS)/make_bad.py long-wire $(CHECK_OUT)/flat-spef/adapt_top_ss.spef $(BAD_FLAT_SPEF) || status=1; \
+	else \
+	    echo "no $(CHECK_OUT)/flat-spef/adapt_top_ss.spef to spoil; run make flat-timing first"; status=1; \
+	fi; \
 	$(call expect_failure,$(bad_flat_timing),flat-timing); \
 	python3 $(CHECKS)/make_bad.py hot-clock $(CHECK_SIGNOFF)/adapt_top/ir $(CHECK_SIGNOFF)/adapt_top/layout/final.def \
 	    $(BAD)/ir-clock/top || status=1; \

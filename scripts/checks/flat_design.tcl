@@ -123,6 +123,7 @@ proc read_flat_design {lane_netlist top_netlist top_spef lane_spef} {
     read_verilog $lane_netlist
     read_verilog $top_netlist
     link_design adapt_top
+    puts "NOTE $::check: flat parasitics from $flat"
     read_spef $flat
     return $lanes
 }

@@ -4,10 +4,15 @@ slow-clock SPEF OUT: one leaf clock net of the SPEF gets 200 times its resistanc
 swap-pins NETLIST OUT PIN PIN: the two pins of the middle scan flop of chain 0 swap their nets.
 hot-clock IR DEF OUT: the top's drop reports with one clock gate of the top at 1.5% on VDD and
     u_lane0's supply node at 1.1%, each over the clock buffers' 1.44% with its share.
+long-wire SPEF OUT: the stitched SPEF with the first lane output net stretched to 5 kOhm and
+    200 fF to ground, and its record of inputs, so that flat timing reads it as current.
 """
 import re
+import shutil
 import sys
 from pathlib import Path
+
+UNITS = {"OHM": 1.0, "KOHM": 1e3, "FF": 1e-15, "PF": 1e-12}
 
 
 def slow_clock(source, target):
@@ -69,6 +74,89 @@ def hot_clock(reports, def_path, target):
     print(f"{target}: {gates[0]} at 1.5% and u_lane0 at 1.1% on VDD")
 
 
+def long_wire(source, target, ohms=5000.0, farads=200e-15):
+    sys.path.insert(0, str(Path(__file__).parent))
+    from stitch_spef import JOIN_BASE
+
+    units = {}
+    names = {}
+    chosen = None
+    with open(source) as stream, open(f"{target}.new", "w") as out:
+        section = None
+        for line in stream:
+            if line.startswith("*D_NET"):
+                break
+            words = line.split()
+            if words and words[0] in ("*R_UNIT", "*C_UNIT"):
+                units[words[0]] = float(words[1]) * UNITS[words[2].upper()]
+            elif words and words[0] in ("*NAME_MAP", "*PORTS"):
+                section = words[0]
+            elif section == "*NAME_MAP" and len(words) == 2:
+                names[words[0]] = words[1]
+            out.write(line)
+        if len(units) != 2:
+            sys.exit(f"{source}: no resistance or capacitance unit")
+
+        # A lane output net crosses the lane's edge at a join node and is
+        # driven from inside a lane.
+        net = [line]
+        for line in stream:
+            if not net and not line.startswith("*D_NET"):
+                out.write(line)
+                continue
+            net.append(line)
+            if not line.startswith("*END"):
+                continue
+            key = net[0].split()[1]
+            drivers = [words[1].rsplit(":", 1)[0] for words in map(str.split, net)
+                       if words[:1] == ["*I"] and words[2] == "O"]
+            if (chosen is None and f" {key}:{JOIN_BASE} " in "".join(net)
+                    and drivers and re.match(r"u_lane\d+/", names.get(drivers[0], ""))):
+                chosen = (names.get(key, key), names[drivers[0]])
+                net = stretch(net, ohms / units["*R_UNIT"], farads / units["*C_UNIT"])
+            out.writelines(net)
+            net = []
+        out.writelines(net)
+    if chosen is None:
+        sys.exit(f"{source}: no lane output net")
+    Path(f"{target}.new").rename(target)
+    shutil.copyfile(f"{source}.inputs", f"{target}.inputs")
+    print(f"{target}: net {chosen[0]} from {chosen[1]} stretched to {ohms:g} ohm and {farads * 1e15:g} fF")
+
+
+def stretch(net, resistance, capacitance):
+    """Scales the net's resistors and ground capacitors to the totals given, in the file's units."""
+    part = None
+    ground = []
+    resistors = []
+    for index, line in enumerate(net):
+        words = line.split()
+        if words[:1] in (["*CAP"], ["*RES"], ["*END"]):
+            part = words[0]
+        elif part == "*CAP" and len(words) == 3:
+            ground.append(index)
+        elif part == "*RES" and len(words) == 4:
+            resistors.append(index)
+    if not ground or not resistors:
+        sys.exit(f"net {net[0].split()[1]} has no ground capacitor or no resistor")
+
+    def scale(rows, total):
+        old = sum(float(net[index].split()[-1]) for index in rows)
+        factor = total / old if old > 0 else 0.0
+        for index in rows:
+            words = net[index].split()
+            value = float(words[-1]) * factor if factor else total / len(rows)
+            net[index] = " ".join(words[:-1] + [f"{value:.6g}"]) + "\n"
+        return old
+
+    old_capacitance = scale(ground, capacitance)
+    scale(resistors, resistance)
+    header = net[0].split()
+    header[2] = f"{float(header[2]) - old_capacitance + capacitance:.6g}"
+    net[0] = " ".join(header) + "\n"
+    return net
+
+
 if __name__ == "__main__":
     action, *words = sys.argv[1:]
     Path(words[1]).parent.mkdir(parents=True, exist_ok=True)
@@ -78,5 +166,7 @@ if __name__ == "__main__":
         swap_pins(*words)
     elif action == "hot-clock":
         hot_clock(*words)
+    elif action == "long-wire":
+        long_wire(*words)
     else:
         sys.exit(__doc__)
