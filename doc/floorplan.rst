@@ -173,6 +173,11 @@ Lane power grid
      - 0.12
      - 5.4
      - vertical straps (VSS centred at 0.3 um, VDD at 0.492 um in each pitch)
+   * - M5 over the west column
+     - 0.12
+     - 5.4
+     - three more pairs, at 3.0, 8.4 and 13.8 um, which halve the pitch over
+       the sample register and error unit
    * - M5 at row ends
      - 0.12
      - one pair at each end
@@ -210,12 +215,13 @@ stacks, each of which blocks M3 and M4 tracks at every rail, and setup in the
 read-modify-write loop was lost with them (run record: lane supply grid for
 the virus drop).
 
-At virus power, with the specification's 1.2 mW for each macro, sign-off
-reads 0.53% (VDD) and 0.55% (VSS) in the routed lane of the release run, at
-clock buffers in the west column, against the lane's shares of 0.8% and
-0.5%. The lane's clock buffers are 0.05% over their share, which the top's
-margin takes up: both levels together read 1.96% at 1.25 times, against 2%
-(runs/release_1_0_signoff.rst). The platform's register-file
+The west column, with the sample register and the error unit, draws 36% of
+the lane's cell power on a tenth of its area, 3.6 times the lane's mean
+density. With straps every 5.4 um its rails carried the lane's worst drop
+(0.55% at a leaf clock buffer in release 1.1), so three more pairs halve the
+pitch over that column alone. The west column then reads 0.27%, and the
+lane's worst drop moves to the buffers beside the clock pin (run record:
+drop at the clock buffers with margin). The platform's register-file
 view would add 5.7 mW of clock energy to each macro, and with it the drop
 was 0.571% on VDD and 0.567% on VSS, at bank 5's macro. Sign-off reads a copy
 of that view without its internal energy (``scripts/macro_view.py``).
@@ -433,7 +439,9 @@ meshes carry the current from the bumps. Bumps stand on a 50 um checkerboard
 (VDD and VSS alternating), modelled as the M9 strap points under a 16 um pad.
 The sign-off configuration takes those points as its supply sources, written
 from the routed DEF by ``flow/adapt_top/bumps.py``: points every 4 um along
-each M9 strap of the bump's net inside its pad, 200 for each rail.
+each M9 strap of the bump's net inside its pad, 160 for each rail. The M9
+pitch divides the bump pitch, so every bump lands on the same two straps of
+its net, one 2.5 um and one 7.5 um from its centre.
 
 .. list-table::
    :header-rows: 1
@@ -454,10 +462,10 @@ each M9 strap of the bump's net inside its pad, 200 for each rail.
      - 6.4
      - 62%
    * - M9
-     - 2.0
+     - 4.0
      - 1.0
-     - 6.4
-     - 62%
+     - 10.0, each pair centred on a bump column
+     - 80%
 
 M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias 0.114 um, wider
 than the defaults, which break the via spacing rules.
@@ -608,16 +616,23 @@ before its final database, for what the route stage cannot see. The scan
 outputs get buffers beside their ports. The clock stage moves the clock gates
 beside their registers, so every ``scan_en`` and ``test_mode`` load joins the
 tree buffer of its own band again. The north band's buffer then drives every
-scan gate along the north edge, 77 loads for ``test_mode``, so a band buffer
-with more than 16 loads is made a BUFx6f (a BUFx2 there gave 0.47 ns of slew).
+scan gate along the north edge, about 75 loads for ``test_mode``, and the next
+band's buffer at the far end of its net. A band buffer with more than 16 loads
+is made a BUFx12f. A BUFx2 there gave 0.47 ns of slew, and a BUFx6f left
+0.34 ns at the next band's buffer in sign-off's timing, against its limit of
+0.32 ns.
 
 The functional constraints hold ``scan_en`` and ``test_mode`` at 0 and time
 the AXI inputs against ``cfg_clk``, so no earlier repair has seen the shift
-mode's paths from the scan and AXI inputs. The session takes the case
-analysis off ``scan_en`` and reads the shift constraints. A case value stays
-set when another constraints file is read on top, so without that step
-``scan_en`` stayed at 0 and no path from it was timed, which is why release
-1.0 put six fixed buffers on it. Under the shift constraints at FF, the AXI
+mode's paths from the scan and AXI inputs. The session reads the shift
+constraints in place of the functional ones. A constraints file read on top
+of another keeps what the first one set, so every clock (and with it the port
+delays and exceptions that name it) and every case value is removed first
+(``read_mode_constraints`` in ``flow/adapt_top/procs.tcl``). Release 1.0
+kept the functional case value on ``scan_en``, so no path from it was timed,
+which is why it put six fixed buffers there. Release 1.1 cleared that value
+alone and still kept the functional mode's ``cfg_clk`` on the gates, which
+the shift constraints do not have. Under the shift constraints at FF, the AXI
 and scan inputs first get delay buffers on their port nets, ahead of the port
 buffers, until their hold is 8 ps, and then each endpoint with less than 8 ps
 of hold gets a delay buffer in front of its pin, one at a time. The target is
@@ -625,13 +640,16 @@ of hold gets a delay buffer in front of its pin, one at a time. The target is
 flow, and the earlier target of 2 ps left 0.3 ps at sign-off (run record:
 flat timing in every mode, and the flow against sign-off). On the release 1.1
 layout ``scan_en`` read -43.0 ps and took four buffers, and the port nets
-took 54 buffers in all, against 164 with the old margins (commit b71a663). Release 1.0
+took 54 buffers in all, against 164 with the old margins (commit b71a663).
+With the modes swapped whole, the release 1.2 layout's ``scan_en`` read
++5.3 ps and took one buffer, and the port nets four in all. Release 1.0
 also padded the AXI and scan inputs 20 and 34 ps beyond the target and every
 top register fed from a lane 30 ps beyond it, for what flat timing read
 then. Both came from flat timing itself (its port reference, and lane edge
 nets without wires), and went once flat timing was mended
 (runs/view_accuracy.rst, doc/constraints.rst). Only the
-new, resized or moved cells are legalized, with the others locked, and only
+new, resized or moved cells are legalized, with the others locked (a
+resized cell is not locked, or it would overlap its neighbour), and only
 their nets lose their wires and are routed again. The rows are then filled
 with the same procedure as the route stages of both levels
 (``flow/common/fill.tcl``).

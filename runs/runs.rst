@@ -364,3 +364,19 @@ Runs
      - 0
      - 0 router violations, DRC clean on 36 of 108 and 180 of 900 windows
      - 89,066 die; 280.2 mW; IR 1.10% worst rail; 51,197 top cells with 8,005 port buffers
+   * - lane with three more M5 pairs over the west column and slew repair on routed wires (development build, commit ff275d0, runs/clock_buffer_drop.rst)
+     - layout to GDS, ``signoff run --only design,placement,routing,power,slack,clocks,electrical,ir``
+     - +24.6 (SS)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 router violations (DRC not run)
+     - 8,846 die; 3,303 of cells; 32.9 mW; IR 0.46% (VDD) and 0.45% (VSS), 0.27% in the west column
+   * - top with M9 straps of 4 um at 10 um centred on the bumps, whole modes in the ECO (development build, commit 45bcc07, runs/clock_buffer_drop.rst)
+     - synthesis to GDS with the ECO (4 pads on port nets, one on ``scan_en``), ``signoff run --only design,placement,routing,power,slack,electrical,ir``
+     - +53.7 (func, SS; flow's one-corner report +39.0)
+     - 0
+     - +5.1 (FF)
+     - one gcell edge over by one track after repair, in the channel above lane 2
+     - 0 router violations (DRC not run)
+     - 89,066 die; 6,793 of top cells; 581,338 um of wire
