@@ -110,8 +110,10 @@ four-state:
 
 # Every check but the drop at the clock buffers, beside a running sign-off of
 # the top. The top's extraction comes first in that run, so the checks wait
-# for it, at most 30 minutes, and never read an earlier run's files.
-checks-beside-signoff: handoff
+# for it, at most 30 minutes, and never read an earlier run's files. The
+# start mark comes before the hand-off views, since the extraction can end
+# while they are written.
+checks-beside-signoff:
 	@mkdir -p $(CHECK_OUT); touch $(CHECK_OUT)/beside.start; \
 	log=$(CHECK_SIGNOFF)/adapt_top/parasitics/SS.log; \
 	for wait in $$(seq 180); do \
@@ -122,6 +124,7 @@ checks-beside-signoff: handoff
 	test $$log -nt $(CHECK_OUT)/beside.start && grep -q '^SCRIPT FINISHED' $$log \
 	    || { echo "FAIL checks: the top's sign-off extraction did not end within 30 minutes"; exit 1; }; \
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(check_count) || status=1; \
 	$(check_slvt) || status=1; \
 	$(check_skew) || status=1; \
