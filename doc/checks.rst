@@ -65,7 +65,9 @@ includes. Outputs and logs go to ``build/checks``.
      - the RTL, then the latest netlists of both levels
 
 ``make checks`` runs them all and carries on past a failure, so one run shows
-every miss. ``make checks-bad`` runs each script on a bad input and fails if
+every miss. ``make signoff`` runs every check but ``ir-clock`` beside the
+top's sign-off run (``make checks-beside-signoff``), once that run's
+extraction has ended, and ``ir-clock`` after it. ``make checks-bad`` runs each script on a bad input and fails if
 any script passes it. The timing runs and the builds of the scan simulation
 take at most ``CHECK_THREADS`` threads (3 by default). ``CHECK_LAYOUT``,
 ``CHECK_SIGNOFF`` and ``CHECK_BENCH`` point the checks at other layout,
@@ -371,9 +373,9 @@ node and is driven from inside the lane. The spoiled copy goes to
 ``build/checks/bad/flat-spef`` with the record of its inputs, where the
 session looks for its stitched SPEF and takes it as current. Every other view
 comes from the build, so the check fails on its timing verdict and not on a
-missing file. On release 1.1 the stretched net carries bit 0 of ``u_lane0``'s
+missing file. On release 1.2 the stretched net carries bit 0 of ``u_lane0``'s
 table read data, and setup into ``u_table_access.read_data[0]`` misses by
-630.4 ps.
+660.4 ps (630.4 ps on release 1.1).
 
 What the checks leave out
 -------------------------

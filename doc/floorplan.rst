@@ -498,13 +498,22 @@ floorplan, feeds the grid at sign-off's points along the M9 straps and
 places the lane's own abstract at sign-off's lane power (32.3 mW), and run
 by sign-off's engine it followed sign-off within 0.02% on the earlier grid.
 ``IR_LANE_MODEL=tiles`` still cuts the lanes into tiles, which comes closer
-to the current of the real lane. A trial build of the top with the stretched
-M7 pitch read 0.93% (VDD) and 0.99% (VSS) at ``u_lane7``, and 1.05% and
-1.07% at worst in the top, in sign-off's drop check (same run record). The
-release run reads 1.07% (VDD) and 1.10% (VSS) at worst in the top, and
-1.02% at ``u_lane7`` on VSS (runs/release_1_0_signoff.rst). M7
-is kept to about a fifth of its tracks, because the top's buses to the
-lanes' north pins run on M7 over the lanes.
+to the current of the real lane. M7 is kept to about a fifth of its tracks,
+because the top's buses to the lanes' north pins run on M7 over the lanes.
+
+The clock buffers keep 10% of margin under the 2% target: every clock cell
+of the lanes and the top must read at most 1.44% at virus power, both levels
+summed (1.8% at 1.25 times). With M9 straps of 2.0 um at 6.4 um, release 1.1
+read 1.57% at a lane clock buffer, 0.55% in the lane and 1.02% of the top's
+at ``u_lane7``. The south lane read highest because the bump array's south
+row runs through it, so the west ends of its supply pins lie 49 um from the
+nearest VSS bump, and because a 6.4 um pitch put some bumps on two M9 straps
+of their net and others on three. M9 carries only the supply, so its straps
+are now 4.0 um wide with the layer's 1.0 um spacing for wide metal, at a
+10 um pitch that divides the bump pitch, with each pair centred on a bump
+column. That covers 80% of M9 instead of 62%. The top's drop at the lane
+nodes, which ranged from 0.73% to 1.02%, now ranges from 0.68% to 0.79% (run
+record: drop at the clock buffers with margin).
 
 Top clock tree
 --------------

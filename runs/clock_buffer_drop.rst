@@ -203,3 +203,94 @@ The scatter of the unaligned rows comes from the number of straps that each
 bump lands on. A pitch of 12.5 um puts only one strap of each net well under
 a 16 um pad. M8 at a 6.0 um pitch instead of 6.4 gained 0.01% to 0.02% more
 and was left out.
+
+Result
+------
+
+Both levels were built again from their grid stages in the development build
+(commit 45bcc07, the same layouts byte for byte as at d942413), the lane's
+whole sign-off run and the top's ``signoff run --only power,ir`` beside it,
+then ``ir_clock.py`` on their reports:
+
+.. code-block:: text
+
+   NOTE ir-clock lane VSS: 0.45% at clock buffer clkbuf_leaf_79_core_clk, 0.45% worst in the lane
+   PASS ir-clock lane buffers (171 in each of 8 lanes) at 1.25x: 1.55% of 0.7 V, at most 1.80%,
+        at u_lane3/clkbuf_leaf_79_core_clk VSS: lane 0.45% + top 0.79%
+   PASS ir-clock top buffers (606 clock cells of the top) at 1.25x: 0.91% of 0.7 V, at most 1.80%,
+        at clock_pair23 VDD
+
+.. list-table:: Before and after, at virus power (1.25 times in brackets)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Development build
+   * - lane, worst drop, VDD / VSS
+     - 0.53% / 0.55%
+     - 0.46% / 0.45%
+   * - lane, west column, VDD / VSS
+     - 0.53% / 0.55%
+     - 0.27% / 0.27%
+   * - top, worst drop, VDD / VSS
+     - 1.07% / 1.10%
+     - 0.91% / 0.88%
+   * - top at ``u_lane7``, VDD / VSS
+     - 0.95% / 1.02%
+     - 0.78% / 0.79%
+   * - top, worst lane node, VDD / VSS
+     - 0.95% / 1.02% (``u_lane7``)
+     - 0.78% (``u_lane7``) / 0.79% (``u_lane3`` and ``u_lane7``)
+   * - worst lane clock buffer, both levels
+     - 1.57% (1.96%)
+     - 1.24% (1.55%)
+   * - worst top clock cell
+     - 0.87% (1.09%)
+     - 0.73% (0.91%)
+   * - power of the top with its lanes
+     - 280.2 mW
+     - 278.8 mW
+
+The lane's worst cell is now a leaf buffer beside the clock pin, at x = 77.7
+um in the top rows (``clkbuf_leaf_79_core_clk``), and the lane nodes of the
+top read within 0.1% of each other. The grid-only analysis had read 0.76% and
+0.82% at ``u_lane7`` for the new grid, against sign-off's 0.78% and 0.79%.
+
+Skew and timing
+---------------
+
+The lane was placed and its tree built again over the new straps. The clock
+arrivals at its port registers, from the layout's netlist and SPEF
+(``scripts/diag/port_register_skew.tcl``), spread less than before:
+
+.. list-table:: Clock arrival spread at the lane's port registers (ps)
+   :header-rows: 1
+
+   * - Registers
+     - Release 1.1, SS / FF
+     - Development build, SS / FF
+   * - 600 behind the sample ports
+     - 13.5 / 10.9
+     - 12.1 / 5.4
+   * - 376 ahead of the update ports
+     - 19.3 / 18.5
+     - 8.8 / 8.8
+
+Sign-off's slack on the development build: lane setup +24.6 ps (SS) and hold
++9.4 ps (FF); top setup +53.7 ps and hold +5.1 ps. The detailed router had
+taken one lane net round a south macro (0.48 ns of slew at SS against
+0.32 ns), which the lane's route stage now repairs on the extracted wires,
+and a BUFx6f left 0.34 ns on the north band of ``test_mode``, which the
+top's ECO now makes a BUFx12f. The skew checks, flat timing and the views
+were run on the release build (runs/release_1_2_signoff.rst).
+
+What was not checked
+--------------------
+
+The drop figures rest, as before, on the specification's 1.2 mW a macro and
+on the macros' typical-only view. Sign-off's top analysis still takes each
+lane's current at the ends and the middle of its M6 pins, and the lane's
+clock buffers take the top's drop at the lane's one node. Current density
+was not judged. A top drop check run beside a lane run that had no power
+figure (``--only`` without ``power``) loaded every lane at 0 W and passed at
+0.33%, so the figures above come from a run beside the lane's whole run.

@@ -380,3 +380,11 @@ Runs
      - one gcell edge over by one track after repair, in the channel above lane 2
      - 0 router violations (DRC not run)
      - 89,066 die; 6,793 of top cells; 581,338 um of wire
+   * - release 1.2, both levels (commit 11e9828, runs/release_1_2_signoff.rst)
+     - one ``make signoff`` from an empty build folder with both whole runs as release runs, SIGNOFF PASS at both levels, records 18 of 18 and 19 of 19, every own check passes; 124 minutes, exit status 0
+     - lane +24.6, top +53.7 (func, SS)
+     - 0
+     - lane +9.4, top +5.1 (FF); flat FF +5.1 (shift)
+     - none at first global route, one gcell edge over by one track after repair (channel above lane 2)
+     - 0 router violations, DRC clean on 36 of 108 and 180 of 900 windows
+     - 89,066 die; 278.8 mW; IR 0.91% worst rail in the top, 1.24% (1.55% at 1.25 times) at the worst clock buffer; 51,443 top cells with 8,004 port buffers
