@@ -6,6 +6,7 @@
 
 source flow/common/lef.tcl
 source flow/common/liberty.tcl
+source flow/common/arrival.tcl
 read_verilog $::env(DIAG_LANE)/final.v
 link_design adapt_lane
 read_spef $::env(DIAG_LANE)/final.spef
@@ -28,18 +29,14 @@ foreach corner {ss ff} {
         dict lappend registers output [get_full_name [get_property $path startpoint]]
     }
     dict for {side pins} $registers {
-        set arrivals {}
+        set clock_pins {}
         foreach pin [lsort -unique $pins] {
             set clock_pin [clock_pin_of $pin]
-            if {$clock_pin eq ""} {
-                continue
-            }
-            with_output_to_variable text [list report_arrival -scene $corner -digits 3 $clock_pin]
-            if {[regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-                lappend arrivals [expr {($early + $late) / 2.0}]
+            if {$clock_pin ne ""} {
+                lappend clock_pins $clock_pin
             }
         }
-        set arrivals [lsort -real $arrivals]
+        set arrivals [lsort -real [dict values [clock_arrivals $corner $clock_pins]]]
         puts [format "%s %s registers %d, clock arrival %.1f to %.1f ps, spread %.1f ps" $corner $side \
             [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
             [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
