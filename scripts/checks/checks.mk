@@ -108,8 +108,18 @@ check-views:
 four-state:
 	@$(check_four_state)
 
-# Every check but the drop at the clock buffers, beside a running sign-off of
-# the top. The top's extraction comes first in that run, so the checks wait
+# Every check but the drop at the clock buffers, each run even when an earlier
+# one fails, setting status
+check_beside_signoff = $(check_count) || status=1; \
+    $(check_slvt) || status=1; \
+    $(check_skew) || status=1; \
+    $(check_flat_timing) || status=1; \
+    mkdir -p $(VIEWS_OUT); $(check_views) || status=1; \
+    $(check_scan_shift) || status=1; \
+    $(check_four_state) || status=1;
+
+# The same checks beside a running sign-off of the top. The top's
+# extraction comes first in that run, so the checks wait
 # for it, at most 30 minutes, and never read an earlier run's files. The
 # start mark comes before the hand-off views, since the extraction can end
 # while they are written.
@@ -125,26 +135,14 @@ checks-beside-signoff:
 	    || { echo "FAIL checks: the top's sign-off extraction did not end within 30 minutes"; exit 1; }; \
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(check_count) || status=1; \
-	$(check_slvt) || status=1; \
-	$(check_skew) || status=1; \
-	$(check_flat_timing) || status=1; \
-	mkdir -p $(VIEWS_OUT); $(check_views) || status=1; \
-	$(check_scan_shift) || status=1; \
-	$(check_four_state) || status=1; \
+	$(check_beside_signoff) \
 	exit $$status
 
 # Every check, each run even when an earlier one fails
 checks:
 	@status=0; \
-	$(check_count) || status=1; \
-	$(check_slvt) || status=1; \
-	$(check_skew) || status=1; \
-	$(check_flat_timing) || status=1; \
-	mkdir -p $(VIEWS_OUT); $(check_views) || status=1; \
+	$(check_beside_signoff) \
 	$(check_ir_clock) || status=1; \
-	$(check_scan_shift) || status=1; \
-	$(check_four_state) || status=1; \
 	exit $$status
 
 # Each check on a bad input, which it must fail. The target fails when any
