@@ -188,3 +188,4 @@ clean-synth:
 
 include flow/flow.mk
 include flow/handoff.mk
+include eco/eco.mk
