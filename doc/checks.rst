@@ -67,8 +67,9 @@ includes. Outputs and logs go to ``build/checks``.
 ``make checks`` runs them all and carries on past a failure, so one run shows
 every miss. ``make signoff`` runs every check but ``ir-clock`` beside the
 top's sign-off run (``make checks-beside-signoff``), once that run's
-extraction has ended, and ``ir-clock`` after it. ``make checks-bad`` runs each script on a bad input and fails if
-any script passes it. The timing runs and the builds of the scan simulation
+extraction has ended, and ``ir-clock`` after it. ``make checks-bad`` runs each
+script on a bad input, which the script must fail with its own verdict (see
+`Bad inputs`_). The timing runs and the builds of the scan simulation
 take at most ``CHECK_THREADS`` threads (3 by default). ``CHECK_LAYOUT``,
 ``CHECK_SIGNOFF`` and ``CHECK_BENCH`` point the checks at other layout,
 sign-off and bench folders.
@@ -365,6 +366,15 @@ Bad inputs
      - ``tests/cases/checks/four_state_unreset.sv``, a stand-in top whose
        ``axi_bvalid`` comes from a register without reset
      - ``axi_bvalid`` unknown
+
+A bad input is caught only when its check runs to the end. The check must
+exit with status 1 and print its own ``FAIL`` line for the item, such as
+``FAIL skew adapt_lane SS: 246.9 ps worst``, and that line must match the
+pattern ``bad_verdict_NAME`` in ``checks.mk``. A pass, a crash, a Python
+traceback, a missing input or a session that stops without a verdict is not a
+catch, and ``make checks-bad`` then fails and names the check. A timing
+session that crashes keeps its own exit status for this reason, where other
+failures of a session exit with 1.
 
 The bad input of flat timing is made from the stitched SPEF that
 ``make flat-timing`` leaves in ``build/checks/flat-spef``, so that target must

@@ -13,11 +13,12 @@ CHECK_ENV = LAYOUT_DIR=$(CHECK_LAYOUT) SIGNOFF_FULL=$(CHECK_SIGNOFF)
 .PHONY: checks checks-beside-signoff checks-bad count slvt skew flat-timing ir-clock scan-shift four-state check-views
 
 # A timing script with its log, showing the verdict lines. A script that stops
-# without one fails with a pointer to its log.
+# without one fails with a pointer to its log. A session that crashes keeps its
+# own exit status, so that checks-bad can tell it from a verdict.
 # $(call check_timer,SCRIPT,LOG,NAME,ENVIRONMENT[,TIMER])
 check_timer = ( mkdir -p $(dir $(2)); $(CHECK_ENV) $(4) CHECK_OUT=$(dir $(2)) $(or $(5),$(CHECK_TIMER)) $(1) > $(2) 2>&1; \
     status=$$?; grep -E '^(PASS|FAIL|NOTE) ' $(2) || echo "FAIL $(3): stopped without a verdict; see $(2)"; \
-    grep -q '^PASS ' $(2) && ! grep -q '^FAIL ' $(2) && exit $$status; exit 1 )
+    grep -q '^PASS ' $(2) && ! grep -q '^FAIL ' $(2) && exit $$status; test $$status -le 1 || exit $$status; exit 1 )
 
 # Commands of the checks
 CHECK_LEVELS = adapt_lane=$(CHECK_LAYOUT)/adapt_lane adapt_top=$(CHECK_LAYOUT)/adapt_top
@@ -145,11 +146,31 @@ checks:
 	$(check_ir_clock) || status=1; \
 	exit $$status
 
-# Each check on a bad input, which it must fail. The target fails when any
-# check passes its bad input, and names that check.
+# Each check on a bad input, which it must fail. A bad input is caught only
+# when the check ends with status 1 and prints its own FAIL line for the item,
+# as bad_verdict_NAME below gives it. A pass, a crash, a missing input or a
+# session that stops without a verdict fails the target and names the check.
 BAD := $(CHECK_OUT)/bad
-expect_failure = if $(1) > $(BAD)/$(2).log 2>&1; then cat $(BAD)/$(2).log; \
-    echo "check $(2) passed its bad input"; status=1; else grep -E '^(FAIL|NOTE) ' $(BAD)/$(2).log; fi
+expect_failure = $(1) > $(BAD)/$(2).log 2>&1; result=$$?; \
+    if test $$result -eq 1 && grep -Eq '^FAIL $(or $(bad_verdict_$(2)),$(error no bad_verdict_$(2)))' $(BAD)/$(2).log \
+            && ! grep -q '^Traceback (most recent call last)' $(BAD)/$(2).log; then \
+        grep -E '^(FAIL|NOTE) ' $(BAD)/$(2).log; \
+    else \
+        cat $(BAD)/$(2).log; \
+        if test $$result -eq 0; then echo "FAIL checks-bad: $(2) passed its bad input"; \
+        else echo "FAIL checks-bad: $(2) ended without its verdict on its bad input (exit status $$result)"; fi; \
+        status=1; \
+    fi
+
+# Verdict lines of the bad inputs, as extended regular expressions after "FAIL "
+bad_verdict_count = count adapt_lane: [0-9,]+ instances as placed
+bad_verdict_slvt = slvt adapt_lane: [0-9.]+% SLVT of
+bad_verdict_skew = skew adapt_lane SS: [0-9.]+ ps worst
+bad_verdict_flat-timing = flat-timing SS func: setup WNS -[0-9.]+ ps
+bad_verdict_ir-clock = ir-clock (lane|top) buffers \(.*\) at 1x: [0-9.]+% of
+bad_verdict_scan-shift = scan-shift adapt_lane: chain [0-9]+: (no shifted pattern|pattern after)
+bad_verdict_four-state = four-state: control outputs unknown in [0-9]+ of
+bad_verdict_views = views: adapt_lane FF: [0-9]+ arcs, most optimistic
 
 # The lane's routed views with one leaf clock net 200 times slower, and with
 # SE and D swapped on one scan flop. The top's drop reports with one clock gate
@@ -162,7 +183,7 @@ bad_skew = $(call check_timer,$(CHECKS)/skew.tcl,$(BAD)/skew/lane.log,skew adapt
 # SPEF, with the record of its inputs, so that the session takes it as current
 # and reads every other view from the real build.
 BAD_FLAT_SPEF := $(BAD)/flat-spef/adapt_top_ss.spef
-bad_flat_timing = ( test -f $(BAD_FLAT_SPEF) || { echo "FAIL flat-timing: no $(BAD_FLAT_SPEF)"; exit 0; }; \
+bad_flat_timing = ( test -f $(BAD_FLAT_SPEF) || { echo "FAIL flat-timing: no $(BAD_FLAT_SPEF)"; exit 1; }; \
     $(call check_timer,$(CHECKS)/flat_timing.tcl,$(BAD)/flat-timing/timing.log,flat-timing, \
         CHECK_MODE=func CHECK_CORNER=ss) )
 bad_ir_clock = python3 $(CHECKS)/ir_clock.py --lane-ir $(CHECK_SIGNOFF)/adapt_lane/ir --top-ir $(BAD)/ir-clock/top \
@@ -173,7 +194,7 @@ bad_scan_shift = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/sca
 # The lane's slow view given as its fast one, as a session with both corners
 # loaded writes it, against the lane's fast slacks from check-views
 bad_views = ( test -f $(VIEWS_OUT)/slacks_adapt_lane_ff_level.txt \
-        || { echo "FAIL views: no $(VIEWS_OUT)/slacks_adapt_lane_ff_level.txt; run make check-views first"; exit 0; }; \
+        || { echo "FAIL views: no $(VIEWS_OUT)/slacks_adapt_lane_ff_level.txt; run make check-views first"; exit 1; }; \
     $(call check_timer,$(CHECKS)/view_arcs.tcl,$(BAD)/views/adapt_lane_ff_bad.log,views adapt_lane ff bad, \
         VIEW_LEVEL=adapt_lane CHECK_CORNER=ff VIEW_SIDE=view VIEW_TAG=bad \
         VIEW_LIB=$(CHECK_LAYOUT)/adapt_lane/views/adapt_lane_ss.lib \
