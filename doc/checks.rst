@@ -213,8 +213,9 @@ most. It prints the worst arc of each kind. A port timed on one side only
 fails the check, and a port that reaches no register on the level's side
 (the lane's ``bist_address[6]``) has no arc on either.
 
-The lane's views that the top's flow and sign-off read and the hand-off views
-of both levels are compared. Per instance the SPEF is read again after the
+The lane's views in the checked layout (``CHECK_LAYOUT``), which the top's
+flow and sign-off read, and the hand-off views of both levels are compared.
+The conditions and the top's own side read the lane through the same views. Per instance the SPEF is read again after the
 loads are set, because the timer keeps a net's delays reduced for the load
 that it first timed the net with. These sessions run in the layout tool,
 which writes the views, so that the check measures the views alone. Sign-off's

@@ -44,8 +44,8 @@ check_flat_timing = ( status=0; \
     done; exit $$status )
 # Timing views against their levels: the port conditions from the routed top,
 # each level's own slacks, and the slacks through each view, one corner a
-# session. The lane's views are those that the top's flow and sign-off read,
-# and the hand-off's of both levels. These sessions run in the timer that
+# session. The lane's views are those of CHECK_LAYOUT, which the top's flow
+# and sign-off read, and the hand-off's of both levels. These sessions run in the timer that
 # writes the views, so that the check measures the views alone: sign-off's
 # timer reads a few of the kit's conditional arcs differently (see
 # doc/checks.rst).

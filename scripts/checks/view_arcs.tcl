@@ -28,6 +28,7 @@ if {[env_or VIEW_INSTANCES ""] ne ""} {
 set first [lindex [dict values $conditions] 0]
 
 # Design
+set lane_views [env_or LAYOUT_DIR build/layout]/adapt_lane/views
 read_libraries
 if {$side eq "level"} {
     # The layout's own extraction, which the views are written from, so that
@@ -40,18 +41,18 @@ if {$side eq "level"} {
     }
     set source "layout $layout_out/final"
     if {$level eq "adapt_top"} {
-        read_lef [env_or VIEW_LANE_LEF build/layout/adapt_lane/views/adapt_lane.lef]
-        read_liberty [env_or VIEW_LANE_LIB build/layout/adapt_lane/views/adapt_lane_$corner.lib]
+        read_lef [env_or VIEW_LANE_LEF $lane_views/adapt_lane.lef]
+        read_liberty [env_or VIEW_LANE_LIB $lane_views/adapt_lane_$corner.lib]
     }
     read_verilog $netlist
     link_design $level
     read_spef $spef
 } elseif {$side eq "view"} {
-    set lib [env_or VIEW_LIB build/layout/adapt_lane/views/adapt_lane_$corner.lib]
+    set lib [env_or VIEW_LIB $lane_views/adapt_lane_$corner.lib]
     if {![file exists $lib]} {
         fail "$level [string toupper $corner]: no view $lib"
     }
-    read_lef [env_or VIEW_LEF build/layout/adapt_lane/views/adapt_lane.lef]
+    read_lef [env_or VIEW_LEF $lane_views/adapt_lane.lef]
     read_liberty $lib
     set source $lib
 

@@ -13,9 +13,10 @@ if {![llength $views]} {
     fail "no routed top netlist with its SPEF"
 }
 lassign $views netlist spef source
+set lane_views [env_or LAYOUT_DIR build/layout]/adapt_lane/views
 read_libraries
-read_lef [env_or VIEW_LANE_LEF build/layout/adapt_lane/views/adapt_lane.lef]
-set lane_lib [env_or VIEW_LANE_LIB build/layout/adapt_lane/views/adapt_lane_$corner.lib]
+read_lef [env_or VIEW_LANE_LEF $lane_views/adapt_lane.lef]
+set lane_lib [env_or VIEW_LANE_LIB $lane_views/adapt_lane_$corner.lib]
 read_liberty $lane_lib
 read_verilog $netlist
 link_design adapt_top
