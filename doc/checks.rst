@@ -367,6 +367,10 @@ Bad inputs
      - ``tests/cases/checks/four_state_unreset.sv``, a stand-in top whose
        ``axi_bvalid`` comes from a register without reset
      - ``axi_bvalid`` unknown
+   * - ``check-views``
+     - the lane's SS view offered as its FF view, against the lane's own FF
+       slacks
+     - a view far more than 3 ps optimistic
 
 A bad input is caught only when its check runs to the end. The check must
 exit with status 1 and print its own ``FAIL`` line for the item, such as
@@ -377,16 +381,23 @@ catch, and ``make checks-bad`` then fails and names the check. A timing
 session that crashes keeps its own exit status for this reason, where other
 failures of a session exit with 1.
 
-The bad input of flat timing is made from the stitched SPEF that
-``make flat-timing`` leaves in ``build/checks/flat-spef``, so that target must
-have run first. A lane output net is one that meets a lane's edge at a join
-node and is driven from inside the lane. The spoiled copy goes to
-``build/checks/bad/flat-spef`` with the record of its inputs, where the
-session looks for its stitched SPEF and takes it as current. Every other view
-comes from the build, so the check fails on its timing verdict and not on a
-missing file. On release 1.2 the stretched net carries bit 0 of ``u_lane0``'s
+Every bad input is made by ``make checks-bad`` itself, so the target runs
+from an empty check folder. The bad input of flat timing is made from the
+stitched SPEF at SS. ``flat_spef.tcl`` stitches it first, without a timing
+session, into ``build/checks/flat-spef``, and keeps the file there when it is
+current, for example after ``make flat-timing``. A lane output net is one
+that meets a lane's edge at a join node and is driven from inside the lane.
+The spoiled copy goes to ``build/checks/bad/flat-spef`` with the record of its
+inputs, where the session looks for its stitched SPEF and takes it as
+current. Every other view comes from the build, so the check fails on its
+timing verdict and not on a missing file. On release 1.2 the stretched net carries bit 0 of ``u_lane0``'s
 table read data, and setup into ``u_table_access.read_data[0]`` misses by
 660.4 ps (630.4 ps on release 1.1).
+
+The bad input of the timing views needs the FF conditions and the lane's own
+FF slacks. ``make checks-bad`` makes both in ``build/checks/bad/views`` with the
+same two sessions that ``make check-views`` runs, and then times the lane
+through its SS view under those conditions.
 
 What the checks leave out
 -------------------------

@@ -179,10 +179,18 @@ bad_skew = $(call check_timer,$(CHECKS)/skew.tcl,$(BAD)/skew/lane.log,skew adapt
     SKEW_SCOPE=lane CHECK_CORNER=ss LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
 
 # The routed design with one lane output net of the stitched SPEF stretched to
-# a long wire. The spoiled file goes where flat_timing.tcl keeps its stitched
-# SPEF, with the record of its inputs, so that the session takes it as current
-# and reads every other view from the real build.
+# a long wire. flat_spef.tcl stitches the SPEF at SS first, into the folder
+# that flat-timing uses, where a current one is kept. The spoiled file goes
+# where flat_timing.tcl keeps its stitched SPEF, with the record of its
+# inputs, so that the session takes it as current and reads every other view
+# from the real build.
+FLAT_SPEF := $(CHECK_OUT)/flat-spef/adapt_top_ss.spef
 BAD_FLAT_SPEF := $(BAD)/flat-spef/adapt_top_ss.spef
+bad_flat_spef = mkdir -p $(dir $(BAD_FLAT_SPEF)) && rm -f $(BAD_FLAT_SPEF) \
+    && $(CHECK_ENV) CHECK_OUT=$(CHECK_OUT)/flat-timing/ CHECK_CORNER=ss $(CHECK_TIMER) $(CHECKS)/flat_spef.tcl \
+        > $(BAD)/flat-spef/stitch.log 2>&1 \
+    && python3 $(CHECKS)/make_bad.py long-wire $(FLAT_SPEF) $(BAD_FLAT_SPEF) \
+    || { tail -5 $(BAD)/flat-spef/stitch.log; status=1; }
 bad_flat_timing = ( test -f $(BAD_FLAT_SPEF) || { echo "FAIL flat-timing: no $(BAD_FLAT_SPEF)"; exit 1; }; \
     $(call check_timer,$(CHECKS)/flat_timing.tcl,$(BAD)/flat-timing/timing.log,flat-timing, \
         CHECK_MODE=func CHECK_CORNER=ss) )
@@ -192,15 +200,19 @@ bad_scan_shift = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/sca
     --layout-log $(CHECK_LAYOUT)/adapt_lane/place.log --out $(BAD)/scan --jobs $(CHECK_THREADS)
 
 # The lane's slow view given as its fast one, as a session with both corners
-# loaded writes it, against the lane's fast slacks from check-views
-bad_views = ( test -f $(VIEWS_OUT)/slacks_adapt_lane_ff_level.txt \
-        || { echo "FAIL views: no $(VIEWS_OUT)/slacks_adapt_lane_ff_level.txt; run make check-views first"; exit 1; }; \
-    $(call check_timer,$(CHECKS)/view_arcs.tcl,$(BAD)/views/adapt_lane_ff_bad.log,views adapt_lane ff bad, \
+# loaded writes it, against the lane's own fast slacks. The fast conditions
+# and those slacks are made here as check-views makes them, in the bad folder.
+BAD_VIEWS := $(BAD)/views
+BAD_CONDITIONS := VIEW_CONDITIONS=$(BAD_VIEWS)/conditions_adapt_lane_ff.tcl
+bad_views = ( $(call check_timer,$(CHECKS)/view_conditions.tcl,$(BAD_VIEWS)/conditions_ff.log,views conditions ff, \
+        CHECK_CORNER=ff,$(VIEW_TIMER)) || exit 1; \
+    $(call check_timer,$(CHECKS)/view_arcs.tcl,$(BAD_VIEWS)/adapt_lane_ff_level.log,views adapt_lane ff level, \
+        VIEW_LEVEL=adapt_lane CHECK_CORNER=ff VIEW_SIDE=level VIEW_TAG=level $(BAD_CONDITIONS),$(VIEW_TIMER)) || exit 1; \
+    $(call check_timer,$(CHECKS)/view_arcs.tcl,$(BAD_VIEWS)/adapt_lane_ff_bad.log,views adapt_lane ff bad, \
         VIEW_LEVEL=adapt_lane CHECK_CORNER=ff VIEW_SIDE=view VIEW_TAG=bad \
-        VIEW_LIB=$(CHECK_LAYOUT)/adapt_lane/views/adapt_lane_ss.lib \
-        VIEW_CONDITIONS=$(VIEWS_OUT)/conditions_adapt_lane_ff.tcl,$(VIEW_TIMER)) || exit 1; \
-    python3 $(CHECKS)/views.py adapt_lane ff $(VIEWS_OUT)/slacks_adapt_lane_ff_level.txt \
-        $(BAD)/views/slacks_adapt_lane_ff_bad.txt )
+        VIEW_LIB=$(CHECK_LAYOUT)/adapt_lane/views/adapt_lane_ss.lib $(BAD_CONDITIONS),$(VIEW_TIMER)) || exit 1; \
+    python3 $(CHECKS)/views.py adapt_lane ff $(BAD_VIEWS)/slacks_adapt_lane_ff_level.txt \
+        $(BAD_VIEWS)/slacks_adapt_lane_ff_bad.txt )
 
 checks-bad:
 	@mkdir -p $(BAD)/layout/adapt_lane; status=0; \
@@ -209,12 +221,7 @@ checks-bad:
 	python3 $(CHECKS)/make_bad.py slow-clock $(CHECK_LAYOUT)/adapt_lane/final.spef $(BAD)/layout/adapt_lane/final.spef \
 	    && ln -sf $(abspath $(CHECK_LAYOUT)/adapt_lane/final.v) $(BAD)/layout/adapt_lane/final.v || status=1; \
 	$(call expect_failure,$(bad_skew),skew); \
-	rm -f $(BAD_FLAT_SPEF); \
-	if test -f $(CHECK_OUT)/flat-spef/adapt_top_ss.spef; then \
-	    python3 $(CHECKS)/make_bad.py long-wire $(CHECK_OUT)/flat-spef/adapt_top_ss.spef $(BAD_FLAT_SPEF) || status=1; \
-	else \
-	    echo "no $(CHECK_OUT)/flat-spef/adapt_top_ss.spef to spoil; run make flat-timing first"; status=1; \
-	fi; \
+	$(bad_flat_spef); \
 	$(call expect_failure,$(bad_flat_timing),flat-timing); \
 	python3 $(CHECKS)/make_bad.py hot-clock $(CHECK_SIGNOFF)/adapt_top/ir $(CHECK_SIGNOFF)/adapt_top/layout/final.def \
 	    $(BAD)/ir-clock/top || status=1; \

@@ -86,17 +86,13 @@ proc placed_netlist {level} {
     return {}
 }
 
-# The routed top with its eight lanes, linked flat, and one SPEF of the whole
-# design. Each lane's SPEF read under its instance path leaves every net that
-# crosses a lane's edge without wires, since its pin there has no leaf cell, so
-# stitch_spef.py joins the two halves of those nets first. The joined file is
-# kept beside the check's output and made again when an input is newer.
-proc read_flat_design {lane_netlist top_netlist top_spef lane_spef} {
+# One SPEF of the whole design at the session's corner. Each lane's SPEF read
+# under its instance path leaves every net that crosses a lane's edge without
+# wires, since its pin there has no leaf cell, so stitch_spef.py joins the two
+# halves of those nets. The joined file is kept beside the check's output and
+# made again when an input is newer.
+proc flat_spef {lanes top_spef lane_spef} {
     set corner [check_corner]
-    set lanes [lane_instances $top_netlist]
-    if {[llength $lanes] != 8} {
-        fail "[llength $lanes] lane instances in $top_netlist, not 8"
-    }
     set folder [file join [file dirname [file normalize [env_or CHECK_OUT build/checks/flat-timing]]] flat-spef]
     file mkdir $folder
     set flat $folder/adapt_top_$corner.spef
@@ -119,6 +115,16 @@ proc read_flat_design {lane_netlist top_netlist top_spef lane_spef} {
         puts $stream $inputs
         close $stream
     }
+    return $flat
+}
+
+# The routed top with its eight lanes, linked flat, with the stitched SPEF
+proc read_flat_design {lane_netlist top_netlist top_spef lane_spef} {
+    set lanes [lane_instances $top_netlist]
+    if {[llength $lanes] != 8} {
+        fail "[llength $lanes] lane instances in $top_netlist, not 8"
+    }
+    set flat [flat_spef $lanes $top_spef $lane_spef]
     read_libraries
     read_verilog $lane_netlist
     read_verilog $top_netlist
