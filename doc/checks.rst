@@ -17,7 +17,7 @@ timing graph, 0.35 to 0.6 s a bit with parasitics, so an audit takes 90 to
 160 minutes (run record: top: run time of the timing audits).
 
 The targets come from ``scripts/checks/checks.mk``, which the Makefile
-includes. Outputs and logs go to ``build/checks``.
+includes. Outputs and logs go to ``build/checks`` (``CHECK_OUT``).
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +70,35 @@ top's sign-off run (``make checks-beside-signoff``), once that run's
 extraction has ended, and ``ir-clock`` after it. ``make checks-bad`` runs each
 script on a bad input, which the script must fail with its own verdict (see
 `Bad inputs`_). The timing runs and the builds of the scan simulation
-take at most ``CHECK_THREADS`` threads (3 by default). ``CHECK_LAYOUT``,
-``CHECK_SIGNOFF`` and ``CHECK_BENCH`` point the checks at other layout,
-sign-off and bench folders.
+take at most ``CHECK_THREADS`` threads (3 by default).
+
+Every script reads its layouts, sign-off runs and output folder from the make
+variables below and has no folder of its own. A timing session started
+without them fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Holds
+   * - ``CHECK_LAYOUT``
+     - ``build/eco/layout``
+     - ``adapt_lane`` and ``adapt_top``, each with its final DEF, netlist,
+       SPEF, GDS and ``views``, and the lane's ``place.log`` with its chains
+   * - ``CHECK_SIGNOFF``
+     - ``build/eco/signoff``
+     - sign-off runs of ``adapt_lane`` and ``adapt_top``
+   * - ``HANDOFF_DIR``
+     - the folder that ``make handoff`` writes
+     - hand-off views
+   * - ``CHECK_OUT``
+     - ``build/checks``
+     - outputs and logs of every check
+
+The defaults are those of release 1.3, in which the lane's ECO sits under the
+unchanged release 1.2 top. Release 1.2 is checked with
+``CHECK_LAYOUT=build/layout CHECK_SIGNOFF=build/signoff-full``.
 
 Instance count
 --------------
@@ -215,16 +241,17 @@ fails the check, and a port that reaches no register on the level's side
 
 The lane's views in the checked layout (``CHECK_LAYOUT``), which the top's
 flow and sign-off read, and the hand-off views of both levels are compared.
-The conditions and the top's own side read the lane through the same views. Per instance the SPEF is read again after the
-loads are set, because the timer keeps a net's delays reduced for the load
-that it first timed the net with. These sessions run in the layout tool,
-which writes the views, so that the check measures the views alone. Sign-off's
-timer reads some of the kit's state-dependent arcs differently. On one
-``AO332x1_ASAP7_75t_R`` it took the fastest falling arc as 35.4 ps where the
-layout tool took 18.7 ps, and with the level timed in sign-off's timer the
-top's SS view read four AXI read-address hold arcs up to 17.4 ps pessimistic
-(runs/view_accuracy.rst). The bad input is the lane's SS view offered as its
-FF view, the error that writing a view with both corners loaded makes.
+The conditions and the top's own side read the lane through the same views.
+Per instance the SPEF is read again after the loads are set, because the timer
+keeps a net's delays reduced for the load that it first timed the net with.
+These sessions run in the layout tool, which writes the views, so that the
+check measures the views alone. Sign-off's timer reads some of the kit's
+state-dependent arcs differently. On one ``AO332x1_ASAP7_75t_R`` it took the
+fastest falling arc as 35.4 ps where the layout tool took 18.7 ps, and with
+the level timed in sign-off's timer the top's SS view read four AXI
+read-address hold arcs up to 17.4 ps pessimistic (runs/view_accuracy.rst). The
+bad input is the lane's SS view offered as its FF view, the error that writing
+a view with both corners loaded makes.
 
 Clock buffer drop
 -----------------
@@ -381,18 +408,18 @@ catch, and ``make checks-bad`` then fails and names the check. A timing
 session that crashes keeps its own exit status for this reason, where other
 failures of a session exit with 1.
 
-Every bad input is made by ``make checks-bad`` itself, so the target runs
-from an empty check folder. The bad input of flat timing is made from the
-stitched SPEF at SS. ``flat_spef.tcl`` stitches it first, without a timing
-session, into ``build/checks/flat-spef``, and keeps the file there when it is
-current, for example after ``make flat-timing``. A lane output net is one
-that meets a lane's edge at a join node and is driven from inside the lane.
-The spoiled copy goes to ``build/checks/bad/flat-spef`` with the record of its
-inputs, where the session looks for its stitched SPEF and takes it as
-current. Every other view comes from the build, so the check fails on its
-timing verdict and not on a missing file. On release 1.2 the stretched net carries bit 0 of ``u_lane0``'s
-table read data, and setup into ``u_table_access.read_data[0]`` misses by
-660.4 ps (630.4 ps on release 1.1).
+Every bad input is made by ``make checks-bad`` itself, so the target runs from
+an empty check folder. The bad input of flat timing is made from the stitched
+SPEF at SS. ``flat_spef.tcl`` stitches it first, without a timing session,
+into ``build/checks/flat-spef``, and keeps the file there when it is current,
+for example after ``make flat-timing``. A lane output net is one that meets a
+lane's edge at a join node and is driven from inside the lane. The spoiled
+copy goes to ``build/checks/bad/flat-spef`` with the record of its inputs,
+where the session looks for its stitched SPEF and takes it as current. Every
+other view comes from the build, so the check fails on its timing verdict and
+not on a missing file. On release 1.2 the stretched net carries bit 0 of
+``u_lane0``'s table read data, and setup into ``u_table_access.read_data[0]``
+misses by 660.4 ps (630.4 ps on release 1.1).
 
 The bad input of the timing views needs the FF conditions and the lane's own
 FF slacks. ``make checks-bad`` makes both in ``build/checks/bad/views`` with the

@@ -4,8 +4,10 @@
 CHECKS := scripts/checks
 CHECK_OUT := build/checks
 CHECK_CASES := tests/cases/checks
-CHECK_LAYOUT ?= build/layout
-CHECK_SIGNOFF ?= build/signoff-full
+# Release 1.3: the lane's ECO with the unchanged top. Release 1.2 is checked
+# with CHECK_LAYOUT=build/layout CHECK_SIGNOFF=build/signoff-full.
+CHECK_LAYOUT ?= build/eco/layout
+CHECK_SIGNOFF ?= build/eco/signoff
 CHECK_THREADS ?= 3
 CHECK_TIMER = openroad -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_ENV = LAYOUT_DIR=$(CHECK_LAYOUT) SIGNOFF_FULL=$(CHECK_SIGNOFF)
@@ -45,12 +47,12 @@ check_flat_timing = ( status=0; \
 # Timing views against their levels: the port conditions from the routed top,
 # each level's own slacks, and the slacks through each view, one corner a
 # session. The lane's views are those of CHECK_LAYOUT, which the top's flow
-# and sign-off read, and the hand-off's of both levels. These sessions run in the timer that
-# writes the views, so that the check measures the views alone: sign-off's
-# timer reads a few of the kit's conditional arcs differently (see
+# and sign-off read, and the hand-off's of both levels. These sessions run in
+# the timer that writes the views, so that the check measures the views alone:
+# sign-off's timer reads a few of the kit's conditional arcs differently (see
 # doc/checks.rst).
 VIEWS_OUT := $(CHECK_OUT)/views
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(HANDOFF)
 VIEW_TIMER = $(LAYOUT_TIMER)
 view_session = $(call check_timer,$(CHECKS)/view_arcs.tcl,$(VIEWS_OUT)/$(1)_$(2)_$(3).log,views $(1) $(2) $(3), \
     VIEW_LEVEL=$(1) CHECK_CORNER=$(2) VIEW_SIDE=$(if $(filter level,$(3)),level,view) VIEW_TAG=$(3) $(4),$(VIEW_TIMER))
@@ -77,10 +79,13 @@ check_ir_clock = python3 $(CHECKS)/ir_clock.py --layout $(CHECK_LAYOUT) --lane-i
 # Verilator turns the top with its eight lanes into 640 MB of C++, about an
 # hour to compile on three threads, so the top's chains run in the simulator.
 check_scan_shift = ( status=0; \
-    python3 $(CHECKS)/scan_shift.py adapt_lane --layout $(CHECK_LAYOUT) --jobs $(CHECK_THREADS) || status=1; \
-    python3 $(CHECKS)/scan_shift.py adapt_top --layout $(CHECK_LAYOUT) --simulate "$(SIMULATE)" || status=1; \
+    python3 $(CHECKS)/scan_shift.py adapt_lane --layout $(CHECK_LAYOUT) --out $(CHECK_OUT)/scan-shift/adapt_lane \
+        --jobs $(CHECK_THREADS) || status=1; \
+    python3 $(CHECKS)/scan_shift.py adapt_top --layout $(CHECK_LAYOUT) --out $(CHECK_OUT)/scan-shift/adapt_top \
+        --simulate "$(SIMULATE)" || status=1; \
     exit $$status )
-check_four_state = python3 $(CHECKS)/four_state.py --simulate "$(SIMULATE)" --netlists $(CHECK_LAYOUT)
+check_four_state = python3 $(CHECKS)/four_state.py --simulate "$(SIMULATE)" --netlists $(CHECK_LAYOUT) \
+    --out $(CHECK_OUT)/four-state
 
 count:
 	@$(check_count)
@@ -195,8 +200,8 @@ bad_flat_timing = ( test -f $(BAD_FLAT_SPEF) || { echo "FAIL flat-timing: no $(B
     $(call check_timer,$(CHECKS)/flat_timing.tcl,$(BAD)/flat-timing/timing.log,flat-timing, \
         CHECK_MODE=func CHECK_CORNER=ss) )
 bad_ir_clock = python3 $(CHECKS)/ir_clock.py --lane-ir $(CHECK_SIGNOFF)/adapt_lane/ir --top-ir $(BAD)/ir-clock/top \
-    --top-def $(CHECK_SIGNOFF)/adapt_top/layout/final.def
-bad_scan_shift = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/scan/adapt_lane.v \
+    --top-def $(CHECK_SIGNOFF)/adapt_top/layout/final.def --layout $(CHECK_LAYOUT)
+bad_scan_shift = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/scan/adapt_lane.v --layout $(CHECK_LAYOUT) \
     --layout-log $(CHECK_LAYOUT)/adapt_lane/place.log --out $(BAD)/scan --jobs $(CHECK_THREADS)
 
 # The lane's slow view given as its fast one, as a session with both corners

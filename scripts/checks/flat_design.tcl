@@ -38,6 +38,15 @@ proc env_or {name default} {
     return $default
 }
 
+# Folders come from the make include, which always passes them, so a session
+# started without one fails rather than read another build.
+proc env_path {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+    return $::env($name)
+}
+
 proc fail {message} {
     puts "FAIL $::check: $message"
     exit 1
@@ -47,8 +56,8 @@ proc fail {message} {
 # from the sign-off run when it has both corners, else from the layout flow.
 # Returns an empty list when the level is not routed.
 proc routed_views {level} {
-    set signoff_out [env_or SIGNOFF_FULL build/signoff-full]/$level
-    set layout_out [env_or LAYOUT_DIR build/layout]/$level
+    set signoff_out [env_path SIGNOFF_FULL]/$level
+    set layout_out [env_path LAYOUT_DIR]/$level
     set netlist $signoff_out/layout/final.v
     if {[file exists $netlist] && [file exists $signoff_out/parasitics/SS.spef] \
             && [file exists $signoff_out/parasitics/FF.spef]} {
@@ -67,13 +76,13 @@ proc routed_views {level} {
 # netlist. Returns the netlist and the stage it comes from. The stage is read
 # from its DEF, because the router's databases are of a newer schema.
 proc placed_netlist {level} {
-    set layout_out [env_or LAYOUT_DIR build/layout]/$level
+    set layout_out [env_path LAYOUT_DIR]/$level
     if {[file exists $layout_out/clock.def]} {
-        set netlist [env_or CHECK_OUT build/checks]/${level}_clock.v
-        set script [env_or CHECK_OUT build/checks]/${level}_clock.tcl
+        set netlist [env_path CHECK_OUT]/${level}_clock.v
+        set script [env_path CHECK_OUT]/${level}_clock.tcl
         set stream [open $script w]
         puts $stream "source flow/common/lef.tcl"
-        puts $stream "read_lef [env_or LAYOUT_DIR build/layout]/adapt_lane/views/adapt_lane.lef"
+        puts $stream "read_lef [env_path LAYOUT_DIR]/adapt_lane/views/adapt_lane.lef"
         puts $stream "read_def $layout_out/clock.def"
         puts $stream "write_verilog $netlist"
         close $stream
@@ -93,7 +102,7 @@ proc placed_netlist {level} {
 # made again when an input is newer.
 proc flat_spef {lanes top_spef lane_spef} {
     set corner [check_corner]
-    set folder [file join [file dirname [file normalize [env_or CHECK_OUT build/checks/flat-timing]]] flat-spef]
+    set folder [file join [file dirname [file normalize [env_path CHECK_OUT]]] flat-spef]
     file mkdir $folder
     set flat $folder/adapt_top_$corner.spef
     set inputs "$top_spef $lane_spef"

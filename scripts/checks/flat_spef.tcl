@@ -1,5 +1,4 @@
-# Stitched SPEF of the routed design at one corner, without a timing session,
-# for the bad input of flat timing
+# Stitched SPEF of the routed design at one corner, without timing
 
 set check flat-timing
 source scripts/checks/flat_design.tcl
@@ -10,7 +9,7 @@ if {![llength $top_views] || ![llength $lane_views]} {
     fail "no routed top or lane to stitch"
 }
 lassign $top_views top_netlist top_spef
-lassign $lane_views lane_netlist lane_spef
+set lane_spef [lindex $lane_views 1]
 set lanes [lane_instances $top_netlist]
 if {[llength $lanes] != 8} {
     fail "[llength $lanes] lane instances in $top_netlist, not 8"

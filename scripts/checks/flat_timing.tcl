@@ -6,11 +6,11 @@ set mode [check_mode]
 
 set top_views [routed_views adapt_top]
 if {![llength $top_views]} {
-    fail "no routed top (no final netlist with its SPEF under [env_or SIGNOFF_FULL build/signoff-full]/adapt_top or [env_or LAYOUT_DIR build/layout]/adapt_top)"
+    fail "no routed top (no final netlist with its SPEF under [env_path SIGNOFF_FULL]/adapt_top or [env_path LAYOUT_DIR]/adapt_top)"
 }
 set lane_views [routed_views adapt_lane]
 if {![llength $lane_views]} {
-    fail "no routed lane (no final netlist with its SPEF under [env_or SIGNOFF_FULL build/signoff-full]/adapt_lane or [env_or LAYOUT_DIR build/layout]/adapt_lane)"
+    fail "no routed lane (no final netlist with its SPEF under [env_path SIGNOFF_FULL]/adapt_lane or [env_path LAYOUT_DIR]/adapt_lane)"
 }
 lassign $top_views top_netlist top_spef top_source
 lassign $lane_views lane_netlist lane_spef lane_source
@@ -22,7 +22,7 @@ read_mode adapt_top $mode
 # Ports left out of the constraints
 # A port name that matches nothing leaves its bits untimed without a failing
 # path, so every data port must carry a port delay or a bounded exception.
-set written [env_or CHECK_OUT build/checks/flat-timing]/constraints_${mode}_[check_corner].sdc
+set written [env_path CHECK_OUT]/constraints_${mode}_[check_corner].sdc
 write_sdc -no_timestamp $written
 set stream [open $written]
 set constraints [string map [list "\\\n" " "] [read $stream]]
@@ -80,7 +80,7 @@ proc total_negative {corner side file} {
 }
 
 set corner [check_corner]
-set out [env_or CHECK_OUT build/checks/flat-timing]
+set out [env_path CHECK_OUT]
 set passed 1
 set words {}
 foreach {side name} {max setup min hold} {

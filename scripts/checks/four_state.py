@@ -55,7 +55,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--files", nargs="*", help="design files in place of the design's own RTL")
     parser.add_argument("--netlists", metavar="LAYOUT", help="also run the levels' netlists from this layout folder")
-    parser.add_argument("--out", default="build/checks/four-state")
+    parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     out = Path(arguments.out)
 

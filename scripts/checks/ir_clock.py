@@ -77,9 +77,9 @@ def judge(item, worst, limit_pct, where):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lane-ir", default="build/signoff-full/adapt_lane/ir", help="folder of the lane's NET.voltage.csv")
-    parser.add_argument("--top-ir", default="build/signoff-full/adapt_top/ir", help="folder of the top's NET.voltage.csv")
-    parser.add_argument("--layout", default="build/layout", help="layout folder with one folder a level")
+    parser.add_argument("--lane-ir", required=True, help="folder of the lane's NET.voltage.csv")
+    parser.add_argument("--top-ir", required=True, help="folder of the top's NET.voltage.csv")
+    parser.add_argument("--layout", required=True, help="layout folder with one folder a level")
     parser.add_argument("--lane-def", help="routed lane DEF (default: the sign-off run's, else the layout's latest)")
     parser.add_argument("--top-def", help="routed top DEF (default: the sign-off run's, else the layout's latest)")
     arguments = parser.parse_args()

@@ -197,8 +197,8 @@ def main():
     parser.add_argument("--netlist", help="the level's netlist (default: final.v, else place.v)")
     parser.add_argument("--lane-netlist", help="the lane's netlist, for the top")
     parser.add_argument("--layout-log", help="log of the stitching, with its 'Scan chain N: M flops' lines")
-    parser.add_argument("--layout", default="build/layout", help="layout folder with one folder a level")
-    parser.add_argument("--out", default=None)
+    parser.add_argument("--layout", required=True, help="layout folder with one folder a level")
+    parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--simulate", help="the simulator command, as tools.mk gives it, in place of Verilator")
@@ -213,7 +213,7 @@ def main():
                 return path, stage
         raise CheckError(f"no final.v or place.v under {arguments.layout}/{level}")
 
-    out = Path(arguments.out or f"build/checks/scan-shift/{arguments.level}")
+    out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     lane_path, lane_stage = pick("adapt_lane", arguments.lane_netlist if arguments.level == "adapt_top"
                                  else arguments.netlist)

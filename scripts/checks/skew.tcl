@@ -23,7 +23,7 @@ if {$scope eq "lane"} {
         read_spef $spef
         set basis "routed, $source"
     } else {
-        set layout_out [env_or LAYOUT_DIR build/layout]/adapt_lane
+        set layout_out [env_path LAYOUT_DIR]/adapt_lane
         set stage ""
         foreach candidate {clock place} {
             if {[file exists $layout_out/$candidate.def]} {

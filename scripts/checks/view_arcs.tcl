@@ -6,7 +6,7 @@ source scripts/checks/flat_design.tcl
 set level [env_or VIEW_LEVEL adapt_lane]
 set side [env_or VIEW_SIDE level]
 set corner [check_corner]
-set out [env_or CHECK_OUT build/checks/views]
+set out [env_path CHECK_OUT]
 file mkdir $out
 
 # Conditions
@@ -28,12 +28,12 @@ if {[env_or VIEW_INSTANCES ""] ne ""} {
 set first [lindex [dict values $conditions] 0]
 
 # Design
-set lane_views [env_or LAYOUT_DIR build/layout]/adapt_lane/views
+set lane_views [env_path LAYOUT_DIR]/adapt_lane/views
 read_libraries
 if {$side eq "level"} {
     # The layout's own extraction, which the views are written from, so that
     # the check measures the views and not two extractions.
-    set layout_out [env_or LAYOUT_DIR build/layout]/$level
+    set layout_out [env_path LAYOUT_DIR]/$level
     set netlist $layout_out/final.v
     set spef $layout_out/final.spef
     if {![file exists $netlist] || ![file exists $spef]} {

@@ -5,7 +5,7 @@
 set check views
 source scripts/checks/flat_design.tcl
 set corner [check_corner]
-set out [env_or CHECK_OUT build/checks/views]
+set out [env_path CHECK_OUT]
 file mkdir $out
 
 set views [routed_views adapt_top]
@@ -13,7 +13,7 @@ if {![llength $views]} {
     fail "no routed top netlist with its SPEF"
 }
 lassign $views netlist spef source
-set lane_views [env_or LAYOUT_DIR build/layout]/adapt_lane/views
+set lane_views [env_path LAYOUT_DIR]/adapt_lane/views
 read_libraries
 read_lef [env_or VIEW_LANE_LEF $lane_views/adapt_lane.lef]
 set lane_lib [env_or VIEW_LANE_LIB $lane_views/adapt_lane_$corner.lib]
