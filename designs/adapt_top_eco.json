@@ -65,7 +65,7 @@
       "build/eco/src/tb/adapt_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/eco/src/tb"
     ],
     "data": [
       "build/eco/src/tests/cases"
