@@ -28,3 +28,138 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 	rm -rf $(ECO_SRC)
 	mv $(ECO_SRC).new $(ECO_SRC)
 	touch $@
+
+# Synthesis of the patched lane, with the frozen script and constraints
+ECO_LANE_DESIGN := designs/adapt_lane_eco.json
+ECO_LANE_SOURCES = $(call design_words,$(ECO_LANE_DESIGN))
+ECO_SYNTH := $(ECO)/synth
+ECO_LANE_NETLIST := $(ECO_SYNTH)/adapt_lane/adapt_lane.v
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_LANE_NETLIST)
+
+$(ECO_SYNTH)/adapt_lane/inputs.sha: FORCE $(ECO_SRC)/applied
+	$(call stamp,$(call source_files,$(ECO_LANE_SOURCES)) $(LANE_SDC_FILES) $(SYNTH_SCRIPTS),$(SYNTHESIZE))
+
+$(ECO_LANE_NETLIST): $(ECO_SYNTH)/adapt_lane/inputs.sha
+	printf '%s\n' $(ECO_LANE_SOURCES) > $(@D)/files.txt
+	rm -rf $(@D)/stages
+	$(SYNTHESIZE) top=adapt_lane out=$(@D) files=$(@D)/files.txt sdc=$(LANE_SYNTH_SDC) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+	cat $(@D)/results.txt $(@D)/threshold.txt
+
+# Lane ECO on release 1.2's routed lane
+# The RTL patch changes the next state of the four levels alone. The error
+# signs share the levels' comparators, so their registers are patched too,
+# and the old comparators can go. eco_cone.py stops when any other register
+# of the new netlist differs from release 1.2's under random values.
+ECO_LAYOUT := build/eco/layout
+ECO_LANE := $(ECO_LAYOUT)/adapt_lane
+ECO_REGISTERS := u_error.level* u_error.s1_neg*
+ECO_LIBERTY = $(filter-out %FAKE.lib %SRAM_SS_nldm_211120.lib.gz %SRAM_SS_nldm_220122.lib.gz, \
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+.PHONY: eco-lane eco-views
+
+eco-lane: $(ECO_LANE)/final.gds
+eco-views: $(ECO_LANE)/views/adapt_lane.lef
+
+$(ECO_LANE)/patch.sha: FORCE
+	$(call stamp,flow/adapt_lane/eco_cone.py,$(ECO_REGISTERS))
+
+$(ECO_LANE)/patch.txt: $(ECO_LANE)/patch.sha $(LANE_NETLIST) $(ECO_LANE_NETLIST)
+	python3 flow/adapt_lane/eco_cone.py $(LANE_NETLIST) $(ECO_LANE_NETLIST) --liberty $(ECO_LIBERTY) \
+	    --registers $(foreach pattern,$(ECO_REGISTERS),'$(pattern)') --patch $@.new > $(@D)/patch.log 2>&1 || { tail -5 $(@D)/patch.log; exit 1; }
+	mv $@.new $@
+	head -3 $(@D)/patch.log
+
+$(ECO_LANE)/eco.sha: FORCE
+	$(call stamp,$(LANE_FLOW) flow/adapt_lane/eco.tcl flow/common/fill.tcl,$(LAYOUT))
+
+$(ECO_LANE)/route.odb: $(ECO_LANE)/eco.sha $(ECO_LANE)/patch.txt $(LANE_LAYOUT)/final.odb $(ECO)/release_1_2_lane.checked
+	ECO_OUT=$(@D) ECO_PATCH=$(@D)/patch.txt $(call run_stage,flow/adapt_lane/eco.tcl,$(@D)/eco.log)
+
+$(ECO_LANE)/final.sha: FORCE
+	$(call stamp,$(LANE_FLOW) flow/adapt_lane/finish.tcl,$(LAYOUT))
+
+$(ECO_LANE)/final.odb: $(ECO_LANE)/final.sha $(ECO_LANE)/route.odb
+	LAYOUT_OUT=$(@D) $(call run_stage,flow/adapt_lane/finish.tcl,$(@D)/finish.log)
+
+$(ECO_LANE)/final.def $(ECO_LANE)/final.v $(ECO_LANE)/final.spef: $(ECO_LANE)/final.odb
+	@:
+
+$(ECO_LANE)/final.gds: $(ECO_LANE)/final.def flow/common/gds_merge.py
+	$(GDS_MERGE) -rd design=adapt_lane -rd def_file=$< -rd 'lef_files=$(LAYOUT_LEFS)' -rd out_file=$@ \
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+$(ECO_LANE)/views/views.sha: FORCE
+	$(call stamp,$(LANE_FLOW) flow/adapt_lane/views.tcl constraints/adapt_lane/views.sdc,$(LAYOUT))
+
+$(ECO_LANE)/views/adapt_lane.lef: $(ECO_LANE)/views/views.sha $(ECO_LANE)/final.odb
+	for corner in ss ff tt; do \
+	    CORNER=$$corner LAYOUT_OUT=$(ECO_LANE) $(call run_stage,flow/adapt_lane/views.tcl,$(@D)/views_$$corner.log); \
+	done
+
+$(ECO_LANE)/views/adapt_lane_ss.lib $(ECO_LANE)/views/adapt_lane_ff.lib $(ECO_LANE)/views/adapt_lane_tt.lib: \
+    $(ECO_LANE)/views/adapt_lane.lef
+	@:
+
+# Frozen-layout exceptions
+# The names of the removed gates are committed, so that the lane's ECO
+# configuration states them. The ECO stops when the committed list is not
+# the one that its stage wrote; make eco-except writes it again.
+ECO_EXCEPT := signoff/adapt_lane_eco_removed.toml
+
+.PHONY: eco-except
+
+$(ECO_LANE)/except.toml: $(ECO_LANE)/route.odb flow/adapt_lane/eco_except.py
+	python3 flow/adapt_lane/eco_except.py $(ECO_LANE)/reports/eco_removed.rpt $@
+
+eco-except: $(ECO_LANE)/except.toml
+	cp $< $(ECO_EXCEPT)
+
+$(ECO_LANE)/except.checked: $(ECO_LANE)/except.toml $(ECO_EXCEPT)
+	cmp -s $< $(ECO_EXCEPT) || { echo "$(ECO_EXCEPT) is not the ECO's list of removed gates; run make eco-except"; exit 1; }
+	touch $@
+
+# Release 1.2's layouts, rebuilt
+# The lane's ECO starts from release 1.2's routed lane, and the top's release
+# 1.3 sign-off reads release 1.2's top layout. Both DEFs must be the release's,
+# byte for byte.
+RELEASE_1_2_LAYOUTS := runs/release_1_2_layouts.sha256
+
+$(ECO)/release_1_2_lane.checked: $(LANE_LAYOUT)/final.def $(RELEASE_1_2_LAYOUTS)
+	grep adapt_lane $(RELEASE_1_2_LAYOUTS) | sha256sum -c
+	touch $@
+
+$(ECO)/release_1_2_top.checked: $(TOP_LAYOUT)/final.def $(RELEASE_1_2_LAYOUTS)
+	grep adapt_top $(RELEASE_1_2_LAYOUTS) | sha256sum -c
+	touch $@
+
+# Release 1.3's layout folder
+# The lane's folder holds the ECO's own files and release 1.2's placement log,
+# which records the scan chains. The top's holds release 1.2's files and its
+# GDS merged with the ECO's lane.
+ECO_TOP := $(ECO_LAYOUT)/adapt_top
+ECO_TOP_LINKED := final.odb final.def final.v final.spef place.log place.def place.v
+
+$(ECO_LANE)/place.log: $(LANE_LAYOUT)/place.log
+	ln -sfn ../../../layout/adapt_lane/place.log $@
+
+$(ECO_TOP)/linked: $(ECO)/release_1_2_top.checked $(addprefix $(TOP_LAYOUT)/,$(ECO_TOP_LINKED))
+	mkdir -p $(@D)
+	for file in $(ECO_TOP_LINKED); do ln -sfn ../../../layout/adapt_top/$$file $(@D)/$$file; done
+	touch $@
+
+$(ECO_TOP)/final.gds: $(TOP_LAYOUT)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/views/adapt_lane.lef flow/common/gds_merge.py
+	mkdir -p $(@D)
+	$(GDS_MERGE) -rd design=adapt_top -rd def_file=$< \
+	    -rd 'lef_files=$(LAYOUT_LEFS) $(abspath $(ECO_LANE)/views/adapt_lane.lef)' \
+	    -rd block=adapt_lane -rd block_gds=$(ECO_LANE)/final.gds -rd out_file=$@ \
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+.PHONY: eco-layout
+
+eco-layout: $(ECO_LANE)/final.gds $(ECO_LANE)/views/adapt_lane.lef $(ECO_LANE)/place.log $(ECO_LANE)/except.checked \
+    $(ECO_TOP)/linked $(ECO_TOP)/final.gds

@@ -1,11 +1,43 @@
 # Lane partition, release 1.3: the functional ECO on release 1.2
-include = "signoff/adapt_lane.limits.toml"
+include = ["signoff/adapt_lane.limits.toml", "signoff/adapt_lane_eco_removed.toml"]
 design = "designs/adapt_lane_eco.json"
 
 [files]
 synth = "build/eco/synth/adapt_lane/adapt_lane.v"
 def = "build/eco/layout/adapt_lane/final.def"
 gds = "build/eco/layout/adapt_lane/final.gds"
+
+# Release 1.2's routed lane, rebuilt by make from the frozen scripts
+[frozen]
+start = "build/layout/adapt_lane/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the gates under except are release 1.2's cones of the levels and error signs, which the patched RTL's cones replace and which were left without a load"
+
+# Targets of the ECO, planned from its cones (flow/adapt_lane/eco_cone.py and
+# the ECO stage's eco_plan.rpt). Release 1.2's cones of the levels and error
+# signs hold 902 gates and the new ones 1,002. Timing repair may add up to
+# half again in buffers, and about three nets a new gate are routed again:
+# its own, its inputs at the registers and the neighbours that the router
+# moves.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 902
+
+[[goal]]
+figure = "cells_added"
+max = 1503
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3006
 
 [[mode]]
 name = "func"
