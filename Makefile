@@ -4,7 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-lane synth-top equiv-lane equiv-lane-placed \
-        early-lane early-top bench bench-lane bench-top bench-banks4 signoff signoff-lane signoff-top ci clean-synth \
+        early-lane early-top bench bench-lane bench-top bench-banks4 signoff signoff-lane signoff-top \
+        signoff-1.2 signoff-lane-eco signoff-top-eco ci clean-synth \
         handoff
 
 .DEFAULT_GOAL := all
@@ -142,22 +143,37 @@ bench-banks4:
 	tail -1 $(BANKS4)/forwarding4.log | grep -qx 'BENCH PASS' || { tail -20 $(BANKS4)/forwarding4.log; exit 1; }
 	tail -3 $(BANKS4)/forwarding4.log
 
-# Whole runs, the lane first, because the top's levels check reads its report.
-# The top's layout goes beside the lane's sign-off, and the checks that read
-# the layouts and sign-off's extraction go beside the top's sign-off. The drop
+# Whole runs of release 1.3, the lane first, because the top's levels check
+# reads its report. make builds release 1.2's levels, then the lane's ECO,
+# whose sign-off goes beside the top's layout. The checks that read the
+# layouts and sign-off's extraction go beside the top's sign-off. The drop
 # check at the clock buffers reads the top's drop reports, so it comes last.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
 signoff:
 	status=0; \
-	$(MAKE) -j2 signoff-lane $(TOP_FINAL) || status=1; \
-	$(MAKE) -j2 signoff-top checks-beside-signoff || status=1; \
+	$(MAKE) -j2 signoff-lane-eco eco-layout || status=1; \
+	$(MAKE) -j2 signoff-top-eco checks-beside-signoff || status=1; \
 	$(MAKE) ir-clock || status=1; \
 	exit $$status
 
 LANE_FINAL ?= build/layout/adapt_lane/final.gds
 TOP_FINAL ?= build/layout/adapt_top/final.gds
+ECO_SIGNOFF := build/eco/signoff
+
+signoff-lane-eco: $(ECO_LANE_NETLIST) eco-layout $(MACRO_VIEW)
+	$(SIGNOFF) signoff/adapt_lane_eco.toml $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF)/adapt_lane
+
+signoff-top-eco: $(TOP_NETLIST) eco-layout
+	$(SIGNOFF) signoff/adapt_top_eco.toml $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF)/adapt_top
+
+# Release 1.2's levels, signed off as they were released
+signoff-1.2:
+	status=0; \
+	$(MAKE) -j2 signoff-lane $(TOP_FINAL) || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	exit $$status
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL) $(MACRO_VIEW)
 	$(SIGNOFF) signoff/adapt_lane.toml $(SIGNOFF_RECORD) --out build/signoff-full/adapt_lane
@@ -187,5 +203,5 @@ clean-synth:
 	rm -rf $(SYNTH) $(EQUIV_OUT)
 
 include flow/flow.mk
-include flow/handoff.mk
 include eco/eco.mk
+include flow/handoff.mk

@@ -8,11 +8,31 @@ lane 0's sample and update pins are the northernmost. Software reaches it
 over AXI4-Lite on the north edge, and test over scan and an IEEE 1149.1 TAP
 on the same edge.
 
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO of release 1.2. A symbol whose error is
+exactly zero no longer moves its level (``doc/interface.rst``, Error and
+context), so each level now settles on the median of the soft outputs that
+chose it instead of up to one soft-output step above it. Everything else that
+the chip sees is as in release 1.2:
+
+* the pins, outline, abstracts, port budgets and supply of both levels;
+* the update port, the 6-cycle latency and 32 updates per lane and cycle;
+* the top's logic and layout, and the registers, with ``ID`` and ``IDCODE``
+  unchanged, so software can't tell the two releases apart by reading them.
+
+Software that reads ``STAT`` sees the error signs of the taps, which still
+count a zero error as non-negative, so these counters no longer give the
+levels' up and down moves. Only the lane's layout changed, in the cones of its
+levels and error signs, and the lane's timing views, netlist, SPEF and GDS of
+release 1.3 must be used with it.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff`` from the final
-databases of both levels, each view in a session of its own and Liberty and
+databases of release 1.3, the ECO's lane and release 1.2's top, each view in a session of its own and Liberty and
 SPEF one corner a session. A view that cannot be written stops the target.
 
 .. list-table::

@@ -183,10 +183,23 @@ in which the soft output's least significant bit is worth 64. For each symbol:
 All symbols of a cycle are compared with the levels as they stand at the start
 of that cycle. At the end of the cycle every level ``k`` moves by
 ``(p_k - n_k) * step_level``, saturated to 16 bits, where ``p_k`` and ``n_k``
-count the valid symbols of the cycle with ``d_cur = k`` and ``neg`` 0 and 1.
-``step_level`` is ``64 >> S_level`` for a level shift ``S_level`` of 0 to 6 and 0
-above that. Reset levels are -18432, -6144, 6144 and 18432 (soft output -288,
--96, 96 and 288).
+count the valid symbols of the cycle with ``d_cur = k`` and an error above and
+below zero. A symbol whose error is exactly zero counts in neither, so it does
+not move its level, while its ``neg`` stays 0 for the tap update and the
+statistics. ``step_level`` is ``64 >> S_level`` for a level shift ``S_level``
+of 0 to 6 and 0 above that. Reset levels are -18432, -6144, 6144 and 18432
+(soft output -288, -96, 96 and 288).
+
+For example, with ``level[2]`` at 6144, ``S_level`` at 0 and four symbols on
+level 2 with soft outputs 96, 96, 97 and 95, ``p_2`` and ``n_2`` are both 1 and
+the level stays at 6144, while the four ``neg`` are 0, 0, 0 and 1.
+
+Release 1.2 counted a zero error in ``p_k``, so each level settled above the
+median of the soft outputs that chose it. An exact zero needs a level on a
+multiple of 64. Levels start there and stay there while ``S_level`` is 0, but
+any step below 64 takes a level off that grid, and so does saturation at
++32767, which no soft output reaches: a level held there by soft output 511
+moves between 32703 and 32767. At -32768 soft output -512 gives an exact zero.
 
 Gradient
 ~~~~~~~~
@@ -672,7 +685,10 @@ Statistics
 ~~~~~~~~~~
 
 Each lane has eight 32-bit counters, one for each level and error sign, that
-count the ``stat_`` events of that lane and stop at ``2^32 - 1``. A sample that
+count the ``stat_`` events of that lane and stop at ``2^32 - 1``. The error
+sign of an event is ``neg``, so a symbol with a zero error is counted with the
+non-negative ones although it moves no level, and the counters are not
+``p_k`` and ``n_k``. A sample that
 is valid on the sample port in core cycle ``t`` is counted at the end of cycle
 ``t + 4``. A write to ``STAT_SNAPSHOT`` copies every counter to its ``STAT``
 register and restarts it. The copy is taken for all lanes at the core edge two
@@ -706,7 +722,8 @@ Memory BIST
 A BIST is started by a write of 1 to ``BIST_CONTROL`` or through the TAP. Its
 start clears every adaptation enable once and clears the lanes' fail bits.
 Software can set an enable again during the run, but no lane updates while
-``bist_mode`` is high. It runs March C- on all macros at once: up (write 0);
+``bist_mode`` is high. The levels and the statistics still follow the samples
+of such a lane, since ``bist_mode`` holds only its updates. It runs March C- on all macros at once: up (write 0);
 up (read 0, write 1); up (read 1, write 0); down (read 0, write 1); down
 (read 1, write 0); up (read 0).
 Each element takes one core cycle per address and operation, so a run of

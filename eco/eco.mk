@@ -152,6 +152,9 @@ $(ECO_TOP)/linked: $(ECO)/release_1_2_top.checked $(addprefix $(TOP_LAYOUT)/,$(E
 	for file in $(ECO_TOP_LINKED); do ln -sfn ../../../layout/adapt_top/$$file $(@D)/$$file; done
 	touch $@
 
+$(addprefix $(ECO_TOP)/,$(ECO_TOP_LINKED)): $(ECO_TOP)/linked
+	@:
+
 $(ECO_TOP)/final.gds: $(TOP_LAYOUT)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/views/adapt_lane.lef flow/common/gds_merge.py
 	mkdir -p $(@D)
 	$(GDS_MERGE) -rd design=adapt_top -rd def_file=$< \

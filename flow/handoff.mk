@@ -1,8 +1,10 @@
-# Hand-off views of both levels from their final databases, into build/handoff.
+# Hand-off views of both levels from the final databases of the release, into
+# build/handoff. The release is 1.3, the ECO's lane and release 1.2's top.
 # Each view is written in a session of its own, Liberty and SPEF one corner a
 # session, and a recipe fails when its file is missing or empty.
 
 HANDOFF := build/handoff
+HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
 HANDOFF_LEVELS := adapt_lane adapt_top
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift mbist
@@ -23,22 +25,23 @@ $(HANDOFF)/scripts.sha: FORCE
 	$(call stamp,$(HANDOFF_SCRIPTS),$(LAYOUT))
 
 # A view session, its log beside its file: $(call handoff_session,SCRIPT,LEVEL,VARIABLES)
-handoff_session = mkdir -p $(@D) && LEVEL=$(2) $(3) HANDOFF_OUT=$(HANDOFF) LAYOUT_DIR=$(LAYOUT_DIR) LANE_VIEWS=$(LANE_VIEWS) \
+handoff_session = mkdir -p $(@D) && LEVEL=$(2) $(3) HANDOFF_OUT=$(HANDOFF) LAYOUT_DIR=$(HANDOFF_LAYOUT) \
+    LANE_VIEWS=$(HANDOFF_LAYOUT)/adapt_lane/views \
     $(call run_stage,flow/handoff/$(1),$(basename $@).log) && $(call handoff_written,$@)
 handoff_written = { test -s $(1) || { echo "$(1) was not written"; exit 1; }; }
 
-final_database = $(LAYOUT_DIR)/$(1)/final.odb
+final_database = $(HANDOFF_LAYOUT)/$(1)/final.odb
 
 # GDS: the flow's final top, which holds the eight lanes already
-$(HANDOFF)/gds/adapt_top.gds: $(TOP_LAYOUT)/final.gds
+$(HANDOFF)/gds/adapt_top.gds: $(HANDOFF_LAYOUT)/adapt_top/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 # Abstracts: the top's from its database, and the lane's as the top was built on it
-$(HANDOFF)/lef/adapt_top.lef: $(HANDOFF)/scripts.sha $(TOP_LAYOUT)/final.odb
+$(HANDOFF)/lef/adapt_top.lef: $(HANDOFF)/scripts.sha $(HANDOFF_LAYOUT)/adapt_top/final.odb
 	$(call handoff_session,abstract.tcl,adapt_top)
 
-$(HANDOFF)/lef/adapt_lane.lef: $(LANE_VIEWS)/adapt_lane.lef
+$(HANDOFF)/lef/adapt_lane.lef: $(HANDOFF_LAYOUT)/adapt_lane/views/adapt_lane.lef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -74,7 +77,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 
 # Virus drop of the lane instances and clock cells, both levels summed, from
 # the whole sign-off runs, with a drop map of the top
-IR_SIGNOFF ?= build/signoff-full
+IR_SIGNOFF ?= build/eco/signoff
 
 ir-report:
 	python3 scripts/ir_report.py --lane-ir $(IR_SIGNOFF)/adapt_lane/ir --top-ir $(IR_SIGNOFF)/adapt_top/ir \
