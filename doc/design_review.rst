@@ -166,3 +166,140 @@ Second review
        clock buffer, in all eight instances, and the clock-buffer script adds
        the top's drop at the local supply pin.
      - The grid-only IR analysis and the clock-buffer IR script
+
+Release 1.3 review
+------------------
+
+The zero-error rule and the plan for its ECO on release 1.2's layout were
+reviewed against the requirements, the specification and the plan of the ECO
+alone. The reviewer worked the listed cases through the patched error unit in
+a harness of its own (4,136 cycles with 1,353 exact zeros, ``S_level`` 0 to 7
+and 15, and resets), which matched the rule bit for bit where release 1.2's
+unit differed in 4,001 cycles. The first table holds the faults, the second
+the cases that hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The specification and the model still count a zero error in ``p_k``.
+       The bench on the patched RTL then fails ``+test=random +seed=2`` at case
+       cycle 128 on lane 0, whose signature differs from the vectors.
+     - high
+     - The specification states the rule. The model patch leaves a zero error
+       out of both counts, and the patched model writes the vectors again.
+     - ``+test=random +seed=1`` and ``+seed=2`` on the vectors of the patched
+       model, and the model's ``zero_error`` case
+   * - E2
+     - The ECO bench compiles the frozen ``tb/`` ahead of the patched copy and
+       reads release 1.2's vectors, so ``+test=zero_error`` is an unknown run.
+     - high
+     - The ECO designs take their include folder from the patched copy, and
+       the patched testbench reads the patched vectors by default.
+     - Sign-off's bench on the ECO configurations, ``+test=zero_error``
+       passing
+   * - E3
+     - Patching the level registers alone leaves release 1.2's comparators in
+       place for the error signs, so the ECO adds 991 cells and removes 605.
+       Loads on each ``level`` output rise from 8 to 15 on average, and the
+       held flops can't be made larger.
+     - medium
+     - The error-sign registers are patched with the levels. Their function
+       is unchanged, and the old comparators go: 1,002 cells in and 902 out.
+     - The ECO stage's plan report, and sign-off's slack on ``u_error.level*``
+   * - E4
+     - The frozen-layout comparison fails on every removed cell.
+     - medium
+     - The removed gates are listed by name under ``except``, from the ECO
+       stage's report, and the ECO fails when the list is stale.
+     - Sign-off's ``frozen`` check on the ECO's lane
+   * - E5
+     - The frozen comparison keeps cells, not wires, and the router can move
+       neighbours and clock trunks. Sign-off alone does not measure the drop
+       at the clock buffers, the hierarchy skew or flat timing.
+     - medium
+     - Every check of the project runs on release 1.3's layouts.
+     - ``make checks`` beside the release run
+   * - E6
+     - The top's GDS and configuration still hold release 1.2's lane.
+     - medium
+     - The top's release 1.3 GDS is merged with the ECO's lane, and its
+       configuration reads the ECO's views, GDS and sign-off report.
+     - The top's sign-off (``drc``, ``lvs``, ``levels``, ``slack``, ``ir``)
+   * - E7
+     - At +32767 no soft output gives an exact zero, so a level held there by
+       soft output 511 moves between 32703 and 32767, while at -32768 soft
+       output -512 is an exact zero and the level holds.
+     - low
+     - None in the RTL, because clamping at 32704 would be a second change of
+       function. The specification states it.
+     - ``+test=zero_error``, saturation phase
+   * - E8
+     - An enable that software sets again during a BIST lets the levels and
+       statistics follow the samples, while no update is made.
+     - note
+     - As in release 1.2. The specification states it.
+     - ``+test=zero_error``, BIST phase
+   * - E9
+     - ``STAT`` counts the error signs, which take a zero error as
+       non-negative, so it no longer gives ``p_k`` and ``n_k``. ``ID`` and
+       ``IDCODE`` are unchanged.
+     - note
+     - The specification and the integration notes state it. The top is
+       frozen, so the registers are not changed.
+     - ``+test=zero_error`` checks the statistics by level and sign
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Result
+     - Covered by
+   * - Zero error at -32768
+     - Four soft outputs of -512 on level 0 at -32768 give no count, and the
+       level holds (release 1.2 added 256). With -511 among them the count is
+       +1.
+     - ``+test=zero_error``, saturation phase
+   * - Level off a multiple of 64
+     - Any ``S_level`` from 1 to 6 takes a level off the grid at its first odd
+       move, and an exact zero needs the grid. At ``S_level`` 0 only
+       saturation at +32767 leaves it.
+     - ``+test=zero_error``, ``S_level`` 6 phase
+   * - ``S_level`` 6, 7 and 15
+     - At 6 the step is 1. At 7 and 15 no count moves a level.
+     - ``+test=zero_error``
+   * - Four symbols on one level in one cycle
+     - Level 6144 with soft outputs 96, 96, 97 and 95 holds (release 1.2 added
+       128). The count stays within -4 to 4, and the 17-bit sum can't
+       overflow.
+     - ``+test=zero_error``, mixed phase
+   * - First cycle after a core reset
+     - Levels are on their reset values, and the first valid exact zero moves
+       nothing.
+     - ``+test=zero_error``, core reset phase
+   * - First cycle after a cfg reset
+     - Levels keep their values, and the symbols of the first cycle take the
+       reset gear's ``S_level``. The rule is unaffected.
+     - ``+test=zero_error``, cfg reset phase
+   * - BIST start
+     - The start clears the enables, and no level moves until one is set again.
+     - ``+test=zero_error``, BIST phase
+   * - Compare widths and soft output -512
+     - Both compares are 16 bits wide. Soft output -512 equals only -32768.
+     - ``+test=zero_error`` and the random runs
+   * - Level loop timing
+     - The equality runs beside the comparison and adds one gate before the
+       count. Timing rests on the loads (E3).
+     - Sign-off's ``slack`` on the ECO's lane
+   * - Ports, latency and throughput
+     - No port changes. The virus still measures 32 updates per lane and cycle
+       and 6 cycles from sample pin to update pin.
+     - ``+test=virus``
+

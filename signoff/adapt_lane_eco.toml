@@ -1,6 +1,9 @@
 # Lane partition, release 1.3: the functional ECO on release 1.2
 include = ["signoff/adapt_lane.limits.toml", "signoff/adapt_lane_eco_removed.toml"]
 design = "designs/adapt_lane_eco.json"
+# The released lane keeps its name, so that the top, its record rows and
+# the hand-off know it as before.
+name = "adapt_lane"
 
 [files]
 synth = "build/eco/synth/adapt_lane/adapt_lane.v"

@@ -4,6 +4,7 @@
 # with itself.
 include = "signoff/adapt_top.limits.toml"
 design = "designs/adapt_top_eco.json"
+name = "adapt_top"
 
 # The timing audits trace each of the 7,923 port bits alone, before and after
 # the exceptions, at 0.35 to 0.6 s a bit with parasitics (a whole search of
