@@ -66,6 +66,19 @@ MUTANTS = {
     "below_or_equal": (
         "equal taken as below or equal, so negative errors move nothing either",
         [(EQUAL_LINE, "equal[s][k] = $signed({s0_soft[s], 6'b0}) <= $signed(level[k]);")]),
+    # The rule broken in one corner only, to see that the run reaches it
+    "floor_zero_moves": (
+        "a zero error at -32768 moves its level, as in release 1.2; elsewhere right",
+        [(EQUAL_LINE, "equal[s][k] = {s0_soft[s], 6'b0} == level[k] && level[k] != 16'h8000;")]),
+    "step_one_zero_moves": (
+        "a zero error moves its level when S_level is 6 (a step of 1); right at other shifts",
+        [(IF_LINE, "if (s0_valid[s] && s0_decision[s][3:2] == 2'(k) && (!equal[s][k] || s0_level_shift == 4'd6)) begin")]),
+    "symbol_3_zero_moves": (
+        "a zero error of symbol 3 moves its level; right for symbols 0 to 2",
+        [(IF_LINE, "if (s0_valid[s] && s0_decision[s][3:2] == 2'(k) && (!equal[s][k] || s == 3)) begin")]),
+    "level_2_zero_moves": (
+        "a zero error on level 2 moves it; right on the other levels",
+        [(IF_LINE, "if (s0_valid[s] && s0_decision[s][3:2] == 2'(k) && (!equal[s][k] || k == 2)) begin")]),
     "sign_too": (
         "equal used for the sign too: a zero error gives neg = 1 to the taps and statistics",
         [(NEG_LINE, "neg[s] = below[s][s0_decision[s][3:2]] | equal[s][s0_decision[s][3:2]];")]),
@@ -187,7 +200,7 @@ def main():
         for run in args.runs:
             plusargs = f"{run} +cases={copy}/tests/cases +period_ns={args.period}"
             command = args.simulate.format(files=files, plusargs=plusargs)
-            log = out / name / ("run." + re.sub(r"[^A-Za-z0-9=]+", ",", run.strip("+")) + ".log")
+            log = out / name / ("run." + re.sub(r"[^A-Za-z0-9=_]+", ",", run.strip("+")) + ".log")
             (log.parent / (log.name + ".cmd")).write_text(command + "\n")
             jobs.append((name, run, command, log))
 
