@@ -28,6 +28,10 @@ LAYOUT_TIMER = $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -no_splash -exit
 # Simulation: $(SIMULATE) FILES.. --top NAME
 SIMULATE = $(SIM_TOOL) sim
 
+# Simulation options for one simulating and one building thread, for runs
+# that go side by side
+SIM_SINGLE_THREAD = --threads 1 --build-threads 1
+
 # Versions, hashed into every stage's stamp
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version)
 
