@@ -204,4 +204,5 @@ clean-synth:
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/bench.mk
 include flow/handoff.mk

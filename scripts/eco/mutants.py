@@ -10,7 +10,7 @@ its runs fails or hangs; the script exits with 1 unless every mutant is
 killed.
 
     python3 scripts/eco/mutants.py --src build/eco/src --out build/eco-mutants \\
-        --kit CELLS.v --simulate 'poppy sim -f {files} ... {plusargs}'
+        --kit CELLS.v --simulate 'SIMULATOR -f {files} ... {plusargs}'
 """
 
 import argparse
