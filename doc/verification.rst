@@ -59,6 +59,31 @@ Runs
        stepping, adaptation enables per lane (S4), ``cfg_clk_en`` stuck high
        and low (R2)
 
+Release 1.3's zero-error rule is tested by a run of its own, which exists in
+the patched copy of the bench (``eco/03-bench.patch``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=zero_error``
+     - the model's ``zero_error`` case on all lanes, each in its own gear with
+       ``S_level`` 0, 0, 1, 3, 5, 6, 7 and 15; then a directed part that keeps
+       its own copy of the rule and checks every lane's tap-update signs and
+       statistics: exact zeros in the first cycle taken after a core reset, a
+       cfg reset and a BIST start, ``S_level`` 6, 7 and 15, four symbols of one
+       level in a cycle with zero and other errors mixed, -32768 (where -512
+       is an exact zero) and +32767 (where 511 is an error of -63)
+
+``make eco-mutants`` applies 14 mutants, written by hand, to the lines that
+the change touched, simulates the zero-error, seed-2 and forwarding runs on
+each and fails unless every one is killed. Each is killed by the vector part
+and by the directed part of ``+test=zero_error`` alone. Sign-off's draw placed
+no mutant on those lines. ``make eco-mutants ECO_MUTANTS=equivalent`` is its
+bad input, a change that changes nothing, which survives and fails the
+target.
+
 A separate build with ``ADAPT_NUM_BANKS`` set to 4 (``make bench-banks4``)
 runs ``+test=forwarding4``: the lower and upper group of one bank on one
 context in consecutive cycles (review R3). Sign-off's bench can't make that

@@ -1,12 +1,15 @@
 # Release 1.3: a functional ECO on release 1.2. The frozen sources stay as they
 # are, and the patches in eco/ are applied, in name order, to a copy of them in
-# build/eco/src, whose vectors the patched model then writes again.
+# build/eco/src, whose vectors the patched model then writes again. Vectors of
+# new runs are committed too, and must equal what the patched model writes.
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model sim tests/cases
 ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f | sort)
+# Vectors of release 1.3's own runs, committed as the patched model writes them
+ECO_NEW_CASES := zero_error.vec
 
 .PHONY: eco-src
 
@@ -24,6 +27,10 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 	    patch -d $(ECO_SRC).new -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
 	done
 	cd $(ECO_SRC).new && python3 model/make_cases.py --out tests/cases > make_cases.log
+	for case in $(ECO_NEW_CASES); do \
+	    cmp -s tests/cases/$$case $(ECO_SRC).new/tests/cases/$$case \
+	        || { echo "tests/cases/$$case is not what the patched model writes"; exit 1; }; \
+	done
 	mv $(ECO_SRC)/inputs.sha $(ECO_SRC).new/inputs.sha
 	rm -rf $(ECO_SRC)
 	mv $(ECO_SRC).new $(ECO_SRC)
