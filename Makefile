@@ -184,6 +184,7 @@ signoff-top: $(TOP_NETLIST) $(TOP_FINAL)
 # Continuous integration
 # Independent steps run side by side, and a failing step does not stop the
 # others, so one run reports every failure. The bench and synthesis come first,
+# with release 1.3's bench and the mutants of its changed lines,
 # then the lane's flow through global placement, then the checks on its netlist
 # and on both levels' constraints. CI places only the lane, so the top's early
 # run takes the synthesized netlist even where an older top DEF lies in build/.
@@ -193,7 +194,7 @@ FLOORPLAN_CHECK_TARGET ?= check-floorplan
 
 ci:
 	status=0; \
-	$(MAKE) -k -j4 bench-lane bench-top bench-banks4 synth-lane synth-top || status=1; \
+	$(MAKE) -k -j6 bench-lane bench-top bench-banks4 bench-eco eco-mutants synth-lane synth-top || status=1; \
 	$(MAKE) $(LANE_PLACE_TARGET) || status=1; \
 	$(MAKE) -k -j3 equiv-lane-placed early-lane early-top TOP_PLACED_DEF= || status=1; \
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET) || status=1; \

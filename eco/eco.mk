@@ -36,6 +36,13 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 	mv $(ECO_SRC).new $(ECO_SRC)
 	touch $@
 
+# Bench, coverage and mutants of release 1.3 through sign-off, at the lane,
+# where the changed module is
+.PHONY: bench-eco
+
+bench-eco: $(ECO_SRC)/applied $(MACRO_VIEW)
+	$(SIGNOFF) signoff/adapt_lane_eco.toml --only $(BENCH_CHECKS) --out build/signoff-bench/adapt_lane_eco
+
 # Synthesis of the patched lane, with the frozen script and constraints
 ECO_LANE_DESIGN := designs/adapt_lane_eco.json
 ECO_LANE_SOURCES = $(call design_words,$(ECO_LANE_DESIGN))
