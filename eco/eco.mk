@@ -180,3 +180,11 @@ $(ECO_TOP)/final.gds: $(TOP_LAYOUT)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/
 
 eco-layout: $(ECO_LANE)/final.gds $(ECO_LANE)/views/adapt_lane.lef $(ECO_LANE)/place.log $(ECO_LANE)/except.checked \
     $(ECO_TOP)/linked $(ECO_TOP)/final.gds
+
+# Picture of the ECO's lane: the new cells, the sample register, the rest of
+# the error unit, the clock tree and the hold buffers
+ECO_PICTURE_GROUPS := ^eco_ ^u_sample ^u_error ^clkbuf ^hold
+
+runs/lane_eco_route.png: $(ECO_LANE)/final.def flow/common/layout_picture.py
+	$(LAYOUT_PICTURE) -rd def_file=$< -rd png_file=$@ -rd width=1200 -rd 'groups=$(ECO_PICTURE_GROUPS)' \
+	    > $(ECO_LANE)/picture.log 2>&1 || { tail -20 $(ECO_LANE)/picture.log; exit 1; }
