@@ -63,6 +63,10 @@ includes. Outputs and logs go to ``build/checks`` (``CHECK_OUT``).
      - control outputs of the top after reset, in four states
      - no unknown bit
      - the RTL, then the latest netlists of both levels
+   * - release layouts (``layout_hashes.py``)
+     - release 1.2's two final DEFs, as make rebuilds them for release 1.3
+     - each equal to the release's, byte for byte
+     - ``runs/release_1_2_layouts.sha256`` and the rebuilt DEFs
 
 ``make checks`` runs them all and carries on past a failure, so one run shows
 every miss. ``make signoff`` runs every check but ``ir-clock`` beside the
@@ -398,6 +402,10 @@ Bad inputs
      - the lane's SS view offered as its FF view, against the lane's own FF
        slacks
      - a view far more than 3 ps optimistic
+   * - release layouts
+     - ``tests/cases/checks/release_layouts_bad.sha256``, release 1.2's
+       digests with one digit of the lane's changed
+     - the rebuilt lane differs
 
 A bad input is caught only when its check runs to the end. The check must
 exit with status 1 and print its own ``FAIL`` line for the item, such as

@@ -143,12 +143,12 @@ $(ECO_LANE)/except.checked: $(ECO_LANE)/except.toml $(ECO_EXCEPT)
 # byte for byte.
 RELEASE_1_2_LAYOUTS := runs/release_1_2_layouts.sha256
 
-$(ECO)/release_1_2_lane.checked: $(LANE_LAYOUT)/final.def $(RELEASE_1_2_LAYOUTS)
-	grep adapt_lane $(RELEASE_1_2_LAYOUTS) | sha256sum -c
+$(ECO)/release_1_2_lane.checked: $(LANE_LAYOUT)/final.def $(RELEASE_1_2_LAYOUTS) scripts/checks/layout_hashes.py
+	python3 scripts/checks/layout_hashes.py $(RELEASE_1_2_LAYOUTS) --only adapt_lane
 	touch $@
 
-$(ECO)/release_1_2_top.checked: $(TOP_LAYOUT)/final.def $(RELEASE_1_2_LAYOUTS)
-	grep adapt_top $(RELEASE_1_2_LAYOUTS) | sha256sum -c
+$(ECO)/release_1_2_top.checked: $(TOP_LAYOUT)/final.def $(RELEASE_1_2_LAYOUTS) scripts/checks/layout_hashes.py
+	python3 scripts/checks/layout_hashes.py $(RELEASE_1_2_LAYOUTS) --only adapt_top
 	touch $@
 
 # Release 1.3's layout folder

@@ -176,6 +176,7 @@ bad_verdict_ir-clock = ir-clock (lane|top) buffers \(.*\) at 1x: [0-9.]+% of
 bad_verdict_scan-shift = scan-shift adapt_lane: chain [0-9]+: (no shifted pattern|pattern after)
 bad_verdict_four-state = four-state: control outputs unknown in [0-9]+ of
 bad_verdict_views = views: adapt_lane FF: [0-9]+ arcs, most optimistic
+bad_verdict_release-layouts = release layout build/layout/adapt_lane/final.def: [0-9a-f]+, the release has
 
 # The lane's routed views with one leaf clock net 200 times slower, and with
 # SE and D swapped on one scan flop. The top's drop reports with one clock gate
@@ -237,4 +238,6 @@ checks-bad:
 	$(call expect_failure,python3 $(CHECKS)/four_state.py --simulate "$(SIMULATE)" \
 	    --files $(CHECK_CASES)/four_state_unreset.sv --out $(BAD)/four-state,four-state); \
 	$(call expect_failure,$(bad_views),views); \
+	$(call expect_failure,python3 $(CHECKS)/layout_hashes.py $(CHECK_CASES)/release_layouts_bad.sha256 \
+	    --only adapt_lane,release-layouts); \
 	exit $$status
