@@ -388,3 +388,11 @@ Runs
      - none at first global route, one gcell edge over by one track after repair (channel above lane 2)
      - 0 router violations, DRC clean on 36 of 108 and 180 of 900 windows
      - 89,066 die; 278.8 mW; IR 0.91% worst rail in the top, 1.24% (1.55% at 1.25 times) at the worst clock buffer; 51,443 top cells with 8,004 port buffers
+   * - lane's functional ECO of release 1.3 on release 1.2's routed lane (development build, layout at commit a8c5be6, record 86e8590, runs/release_1_3_eco.rst)
+     - patched cones in, release 1.2's out, incremental route; whole lane sign-off with ``--record``, SIGNOFF PASS, 29 passed, frozen layout kept (0 cells moved or resized, 902 removed, 1,466 added, 2,751 nets rerouted)
+     - +29.7 (SS; flow +13.1)
+     - 0
+     - +9.9 (FF)
+     - none in the incremental global route after its own rerouting of 4 edges
+     - 0 router violations, DRC clean on 36 of 108 windows
+     - 8,846 die; 3,357 of cells; 33.4 mW; IR 0.46% (VDD) and 0.45% (VSS)
