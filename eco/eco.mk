@@ -156,12 +156,14 @@ $(ECO)/release_1_2_top.checked: $(TOP_LAYOUT)/final.def $(RELEASE_1_2_LAYOUTS) s
 # which records the scan chains. The top's holds release 1.2's files and its
 # GDS merged with the ECO's lane.
 ECO_TOP := $(ECO_LAYOUT)/adapt_top
+# The placement logs have no rule of their own, and come with the placed databases.
 ECO_TOP_LINKED := final.odb final.def final.v final.spef place.log place.def place.v
 
-$(ECO_LANE)/place.log: $(LANE_LAYOUT)/place.log
+$(ECO_LANE)/place.log: $(LANE_LAYOUT)/place.odb
 	ln -sfn ../../../layout/adapt_lane/place.log $@
 
-$(ECO_TOP)/linked: $(ECO)/release_1_2_top.checked $(addprefix $(TOP_LAYOUT)/,$(ECO_TOP_LINKED))
+$(ECO_TOP)/linked: $(ECO)/release_1_2_top.checked \
+    $(addprefix $(TOP_LAYOUT)/,$(filter-out place.log,$(ECO_TOP_LINKED)))
 	mkdir -p $(@D)
 	for file in $(ECO_TOP_LINKED); do ln -sfn ../../../layout/adapt_top/$$file $(@D)/$$file; done
 	touch $@
