@@ -49,57 +49,18 @@
  endmodule
 --- a/tb/zero_error_tests.svh
 +++ b/tb/zero_error_tests.svh
-@@ -0,0 +1,691 @@
-+// +test=zero_error: release 1.3's rule for an exact zero error
+@@ -0,0 +1,652 @@
++// Release 1.3's zero-error rule, +test=zero_error
 +//
-+// The specification (Error and context), as release 1.3 has it: for each
-+// symbol e = 64 * y - level[d_cur] and neg = (e < 0), and neg is the sign that
-+// the tap update and the statistics take. At the end of a cycle level k moves
-+// by (p_k - n_k) * step_level, saturated to 16 bits, where p_k counts the
-+// valid symbols with d_cur = k and e > 0, and n_k those with e < 0. A symbol
-+// whose error is exactly 0 counts in neither, so it moves no level, and its
-+// neg is 0. step_level is 64 >> S_level for S_level 0 to 6, and 0 above that.
++// Levels can't be seen at the ports, so the directed part keeps its own copy
++// of the level rule (zt_level) and of the tap arithmetic (zt_taps), and checks
++// the sign of every tap update and the statistics of every lane. A level that
++// moved where it must not shows in the signs of the symbols that follow, so
++// each phase ends with symbols that tell. +zero_error_part=vectors or
++// =directed runs one part alone.
 +//
-+// The run has two parts. The first is the lane model's zero_error case
-+// (zero_error.vec), every lane in its own gear with S_level 0, 0, 1, 3, 5, 6,
-+// 7 and 15, checked cycle by cycle on the update port. The second is
-+// directed and keeps its own copy of the rule above (zt_level) and of the
-+// tap arithmetic (zt_taps), from which it predicts, for every symbol, its
-+// neg and whether its level moves. It checks that against every lane at the
-+// ports: the sign of each tap update on the update port, matched to its
-+// symbol by context, and the statistics per level and sign. Levels are not
-+// visible at the ports, so a level that moved where it must not shows in the
-+// signs of the symbols that follow; each phase ends with symbols that tell.
-+//
-+// +zero_error_part=vectors or =directed runs one part alone, to see what each
-+// catches by itself; sign-off runs both.
-+//
-+// All lanes get the same symbols and settings. Every sample of the window is
-+// +63, so the regressors are 63 (linear), 3969 (products) and 4096 (DC).
-+// S_lin is 2 and S_prod 6, the values of gear 0 after a cfg reset, so a cfg
-+// reset does not change the tap arithmetic. In every cycle symbol s has
-+// d_prev = s, so the contexts of one cycle differ and an update's context
-+// names its symbol.
-+//
-+// Phases (S_level in brackets):
-+//  1. core reset, traffic of exact zeros, then the enable: the first cycle
-+//     that the lanes take after the reset holds only exact zeros (0)
-+//  2. a BIST started in traffic of exact zeros, the enable set again during
-+//     the BIST, so the first cycle taken after the start is one of them (0);
-+//     the macros hold zeros afterwards, which gives the taps a known start
-+//  3. S_level above 6: exact zeros and other errors move nothing, and the
-+//     signs show that the levels are where phases 1 and 2 left them (7, 15)
-+//  4. exact zeros on every level, at the level and one step either side,
-+//     four symbols of one level in a cycle with zeros and other errors
-+//     mixed, and soft outputs at other levels' values (0)
-+//  5. level 0 into -32768 and level 3 into +32767: -512 is an exact zero at
-+//     -32768, while +32767 is no multiple of 64, so 511 there is an error of
-+//     -63, which must move the level (0)
-+//  6. S_level 6: levels one step off a multiple of 64 settle onto it and stay
-+//     there, at +32704, -32768 and in the middle (6)
-+//  7. cfg reset in traffic of exact zeros, then the enable: the first cycle
-+//     taken after the cfg reset holds only exact zeros (6, the reset gear)
-+//  8. the signs show the levels where phase 7 left them (7, then 0)
++// Every window sample is +63, so the regressors are 63, 3969 and 4096, and
++// symbol s has d_prev = s, so an update's context names its symbol.
 +
 +localparam int ZT_S_LIN = 2;
 +localparam int ZT_S_PROD = 6;
