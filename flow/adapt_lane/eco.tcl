@@ -14,7 +14,6 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M6 -clock M4-M6
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Cells before the ECO
 set before [dict create]
