@@ -278,3 +278,22 @@ on, an RTL change needs a reason from a report, a review or a failing test.
    * - ``adapt_top``
      - 179.28 x 496.8, core equal to the die
      - lanes stacked with 8.64 um channels and 4.32 um margins
+
+Functional changes after release
+--------------------------------
+
+Release 1.2 is signed off, so a change of function comes as an ECO on its
+routed databases. The frozen RTL, testbench, vectors and flow scripts stay as
+they are, so make rebuilds release 1.2 exactly. The change goes into ``eco/``
+as patches, which make applies to a copy of the sources, and the patched
+model writes that copy's vectors again. The lane's ECO stage
+(``flow/adapt_lane/eco.tcl``) synthesizes the patched RTL, replaces the cones
+of the changed registers on the routed lane, places the new cells in free
+sites with every old cell locked, repairs only new cells and routes the
+touched nets again. Each release level has its own sign-off configuration
+(``signoff/*_eco.toml``) with the same limits, a frozen-layout table against
+release 1.2's lane and goals planned from the cones. The top keeps release
+1.2's layout and reads the ECO lane's views and GDS.
+
+Release 1.3 is the first such change, the zero-error rule of the error unit
+(runs/release_1_3_eco.rst).
