@@ -144,8 +144,9 @@ bench-banks4:
 	tail -3 $(BANKS4)/forwarding4.log
 
 # Whole runs of release 1.3, the lane first, because the top's levels check
-# reads its report. make builds release 1.2's levels, then the lane's ECO,
-# whose sign-off goes beside the top's layout. The checks that read the
+# reads its report. make builds release 1.2's levels and the lane's ECO, and
+# the lane's sign-off starts once release 1.3's layout folder is complete,
+# the top's GDS with the ECO's lane included. The checks that read the
 # layouts and sign-off's extraction go beside the top's sign-off. The drop
 # check at the clock buffers reads the top's drop reports, so it comes last.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
