@@ -396,3 +396,11 @@ Runs
      - none in the incremental global route after its own rerouting of 4 edges
      - 0 router violations, DRC clean on 36 of 108 windows
      - 8,846 die; 3,357 of cells; 33.4 mW; IR 0.46% (VDD) and 0.45% (VSS)
+   * - release 1.3, the lane's functional ECO and the top with it (commit fc8f577, runs/release_1_3_signoff.rst)
+     - one ``make signoff`` from an empty build folder: release 1.2's levels rebuilt byte for byte, the ECO on the routed lane, both whole runs as release runs, SIGNOFF PASS at both levels, frozen 7 of 7 and goals met, records 18 of 18 and 19 of 19, every own check passes; 56 minutes, exit status 0
+     - lane +29.7, top +53.4 (func, SS); flat +29.7
+     - 0
+     - lane +9.9, top +5.1 (FF, shift); flat FF +5.1 (shift)
+     - none in the ECO's incremental global route; the top's is release 1.2's
+     - 0 router violations, DRC clean on 36 of 108 and 180 of 900 windows
+     - 89,066 die; lane 3,357 of cells and 33.4 mW; top 282.8 mW; IR 0.92% worst rail in the top, 1.25% (1.56% at 1.25 times) at the worst clock buffer; lane 24,514 cells
