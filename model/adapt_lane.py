@@ -184,7 +184,13 @@ class Lane:
                     continue
                 error = 64 * symbol.soft - self.levels[symbol.d_cur]
                 negative = error < 0
-                (down if negative else up)[symbol.d_cur] += 1
+                # Release 1.3: an exact zero counts in neither p_k nor n_k,
+                # so it moves no level; its sign for the taps and the
+                # statistics stays non-negative.
+                if error < 0:
+                    down[symbol.d_cur] += 1
+                elif error > 0:
+                    up[symbol.d_cur] += 1
                 stage1[s] = (symbol, captured_settings, negative, symbol.context)
             step = level_step(captured_settings.level_shift)
             for k in range(4):

@@ -196,12 +196,13 @@ module adapt_tb;
   `include "tap_tasks.svh"
   `include "control_tests.svh"
   `include "datapath_tests.svh"
+  `include "zero_error_tests.svh"
 
   // Reset and run selection
   // Each run is started from a process of its own, so the simulator builds
   // one function per run rather than a single one holding every run.
   typedef enum int {RUN_NONE, RUN_VIRUS, RUN_FORWARDING, RUN_FORWARDING4, RUN_RANDOM, RUN_SPANS, RUN_TABLE,
-                    RUN_RESETS, RUN_BIST, RUN_TAP, RUN_REGISTERS} run_t;
+                    RUN_RESETS, RUN_BIST, RUN_TAP, RUN_REGISTERS, RUN_ZERO_ERROR} run_t;
 
   string test_name;
   run_t  run_selected = RUN_NONE;
@@ -222,6 +223,12 @@ module adapt_tb;
     trst_n = 1'b1;
     core_cycles(12);
 
+    // Release 1.3 reads the vectors that the patched model writes into the
+    // copy of the sources; +cases= still overrides it. The default is set
+    // here rather than in datapath_tests.svh, so that it also holds where the
+    // frozen tb/ comes first on the include path (simulate_bench passes -Itb).
+    cases_folder = "build/eco/src/tests/cases";
+
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     $display("run %s, core clock %.3f ns", test_name, period_ns);
@@ -236,6 +243,7 @@ module adapt_tb;
       "bist": run_selected = RUN_BIST;
       "tap": run_selected = RUN_TAP;
       "registers": run_selected = RUN_REGISTERS;
+      "zero_error": run_selected = RUN_ZERO_ERROR;
       default: begin
         fail($sformatf("unknown run '%s', give +test=NAME", test_name));
         run_done = 1'b1;
@@ -304,6 +312,12 @@ module adapt_tb;
   initial begin
     wait (run_selected == RUN_REGISTERS);
     run_test_registers();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_ZERO_ERROR);
+    run_test_zero_error();
     run_done = 1'b1;
   end
 
