@@ -305,6 +305,45 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Spare cells (doc/floorplan.rst, spare cells): one row of clusters along
+# the middle of each channel, five to a row, and seven along the middle of
+# the strip, so that every cell of the channels and the strip lies within
+# 24 um of one by Manhattan distance. A cluster beside the AXI slave, the
+# table access unit or the statistics takes the larger mix.
+source flow/common/spares.tcl
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set bands {}
+lappend bands [list [expr {[[lindex $lanes 0] yMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}] 7]
+for {set lane 1} {$lane < 8} {incr lane} {
+    lappend bands [list [expr {[[lindex $lanes $lane] yMax] / double($dbu)}] \
+        [expr {[[lindex $lanes [expr {$lane - 1}]] yMin] / double($dbu)}] 5]
+}
+set points {}
+foreach band $bands {
+    lassign $band low high count
+    for {set column 0} {$column < $count} {incr column} {
+        lappend points [spare_row_point [expr {$core_x + ($column + 0.5) * $core_width / $count}] \
+            [expr {($low + $high) / 2}]]
+    }
+}
+set spare_base {
+    {INVx2_ASAP7_75t_L 1} {BUFx4_ASAP7_75t_L 1} {NAND2x1_ASAP7_75t_L 1} {NOR2x1_ASAP7_75t_L 1}
+    {AOI22x1_ASAP7_75t_L 1} {OAI22x1_ASAP7_75t_L 1} {XOR2x1_ASAP7_75t_L 1} {AO22x1_ASAP7_75t_L 1}
+    {DFFHQNx1_ASAP7_75t_R 1}
+}
+set spare_dense {
+    {INVx2_ASAP7_75t_L 2} {BUFx4_ASAP7_75t_L 1} {NAND2x1_ASAP7_75t_L 2} {NOR2x1_ASAP7_75t_L 2}
+    {AOI22x1_ASAP7_75t_L 1} {OAI22x1_ASAP7_75t_L 1} {XOR2x1_ASAP7_75t_L 1} {AO22x1_ASAP7_75t_L 1}
+    {DFFHQNx1_ASAP7_75t_R 2}
+}
+set spare_units {{^(u_axi_slave)\.} {^(u_table_access)\.} {^(u_lane_statistics\d)\.}}
+set spares [insert_spares $points $spare_units $spare_base $spare_dense core_clk]
+file mkdir $out/reports
+report_spares $spares $out/reports/place_spares.rpt
+puts "Spares: [dict get $spares cells] in [dict get $spares clusters] clusters ([dict get $spares dense] dense)"
+
 # Legalize
 # The north port buffers were placed on free sites; PLACED lets the legalizer
 # mend any overlap left by repair. Those in the margins stay fixed in their
