@@ -79,10 +79,13 @@ $(LANE_LAYOUT)/route.odb: $(LANE_LAYOUT)/route.sha $(LANE_LAYOUT)/clock.odb
 # Final database, DEF and netlist, and the GDS merged with the platform's cells.
 # The macros have no layout, so their cells stay empty.
 $(LANE_LAYOUT)/final.sha: FORCE
-	$(call stamp,$(LANE_FLOW) flow/adapt_lane/finish.tcl,$(LAYOUT))
+	$(call stamp,$(LANE_FLOW) flow/adapt_lane/finish.tcl flow/adapt_lane/report.tcl,$(LAYOUT))
 
 $(LANE_LAYOUT)/final.odb: $(LANE_LAYOUT)/final.sha $(LANE_LAYOUT)/route.odb
 	$(call run_stage,flow/adapt_lane/finish.tcl,$(@D)/finish.log)
+	for corner in ss ff; do \
+	    CORNER=$$corner $(call run_stage,flow/adapt_lane/report.tcl,$(@D)/report_$$corner.log) || exit 1; \
+	done
 
 $(LANE_LAYOUT)/final.def $(LANE_LAYOUT)/final.v: $(LANE_LAYOUT)/final.odb
 	@:

@@ -1,10 +1,9 @@
-# Lane final database, DEF and netlist, and timing on extracted wires
+# Lane final database, DEF, netlist and extraction
 
 set ::clock_tree_built 1
 set stage_input route
 source flow/adapt_lane/setup.tcl
 source flow/common/save.tcl
-source flow/common/arrival.tcl
 
 set_propagated_clock [all_clocks]
 set reports $out/reports
@@ -21,21 +20,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef $out/final.spef
 
-# The port delays are taken again against the mean arrival on extracted wires.
-read_constraints
-set_propagated_clock [all_clocks]
-
 # Reports
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 -corner ss > $reports/final_paths.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-    -digits 3 -corner ff > $reports/final_hold.rpt
-report_worst_slack -max -digits 3 > $reports/final_summary.rpt
-report_worst_slack -min -digits 3 >> $reports/final_summary.rpt
-report_tns -digits 3 >> $reports/final_summary.rpt
-report_design_area >> $reports/final_summary.rpt
+# Timing is reported by report.tcl, one corner a session.
+report_design_area > $reports/final_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_cell_usage > $reports/final_cells.rpt
-report_clock_skew -digits 1 > $reports/final_skew.rpt
-
-write_arrival_report $reports/final_clock_arrival.rpt core_clk {ss ff}
