@@ -4,10 +4,10 @@
 CHECKS := scripts/checks
 CHECK_OUT := build/checks
 CHECK_CASES := tests/cases/checks
-# Release 1.3: the lane's ECO with the unchanged top. Release 1.2 is checked
-# with CHECK_LAYOUT=build/layout CHECK_SIGNOFF=build/signoff-full.
-CHECK_LAYOUT ?= build/eco/layout
-CHECK_SIGNOFF ?= build/eco/signoff
+# The layouts that make builds from the RTL. An ECO's layouts are checked
+# with CHECK_LAYOUT=build/eco/layout CHECK_SIGNOFF=build/eco/signoff.
+CHECK_LAYOUT ?= build/layout
+CHECK_SIGNOFF ?= build/signoff-full
 CHECK_THREADS ?= 3
 CHECK_TIMER = openroad -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_ENV = LAYOUT_DIR=$(CHECK_LAYOUT) SIGNOFF_FULL=$(CHECK_SIGNOFF)
