@@ -148,8 +148,12 @@ Clock skew
 
 ``skew.tcl`` runs in ``openroad`` and measures each register's clock
 arrival at one corner, midway between early and late. It reads the arrivals
-with ``clock_arrivals`` from ``flow/common/arrival.tcl``, the procedure that
-writes the layout's arrival reports, so both give the same figure for a pin.
+of every clock with ``clock_arrivals_by_clock`` from
+``flow/common/arrival.tcl``. That procedure reads the timer's arrival report
+as ``clock_arrivals`` does, which writes the layout's arrival reports, so both
+give the same figure for a pin. ``clock_arrivals`` keeps the first clock that
+reaches a pin and returns a dict of pin and arrival, while
+``clock_arrivals_by_clock`` returns such a dict for each clock.
 ``make skew`` runs it at SS and at FF, one session each, for the lane and for
 the hierarchy. Skew is the spread between the earliest and the latest register
 of a clock. Macros are not registers here, because their early clock is

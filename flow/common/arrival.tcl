@@ -1,27 +1,39 @@
 # Clock arrival at register and macro clock pins, one corner at a time
 
-# Arrival of the rising clock edge at each pin, midway between early and late,
-# as a dict of pin name and ps. A pin that several clocks reach takes the first
-# that the arrival report lists. With -by_clock the result is a dict of clock
-# name and such a dict instead, with every clock. Pins that no clock reaches
-# are left out.
-proc clock_arrivals {corner pins {grouping ""}} {
-    if {$grouping ni {"" -by_clock}} {
-        error "clock_arrivals: $grouping is not -by_clock"
+# Rising clock edges at one pin, midway between early and late, as a list of
+# clock name and ps in the order that the arrival report gives them
+proc pin_clock_arrivals {corner pin} {
+    # openroad runs the command in a scope of its own, so it gets the values.
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set edges {}
+    foreach {all clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text] {
+        lappend edges $clock [expr {($early + $late) / 2.0}]
     }
+    return $edges
+}
+
+# Arrival at each pin as a dict of pin name and ps. A pin that several clocks
+# reach takes the first that the arrival report lists, and a pin that no clock
+# reaches is left out.
+proc clock_arrivals {corner pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set edges [pin_clock_arrivals $corner $pin]
+        if {[llength $edges]} {
+            dict set arrivals [get_full_name $pin] [lindex $edges 1]
+        }
+    }
+    return $arrivals
+}
+
+# The same for every clock that reaches the pins, as a dict of clock name and
+# such a dict
+proc clock_arrivals_by_clock {corner pins} {
     set arrivals {}
     foreach pin $pins {
         set name [get_full_name $pin]
-        # openroad runs the command in a scope of its own, so it gets the values.
-        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-        set edges [regexp -all -inline {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text]
-        if {$grouping eq "-by_clock"} {
-            foreach {all clock early late} $edges {
-                dict set arrivals $clock $name [expr {($early + $late) / 2.0}]
-            }
-        } elseif {[llength $edges]} {
-            lassign $edges all clock early late
-            dict set arrivals $name [expr {($early + $late) / 2.0}]
+        foreach {clock arrival} [pin_clock_arrivals $corner $pin] {
+            dict set arrivals $clock $name $arrival
         }
     }
     return $arrivals

@@ -193,7 +193,7 @@ proc flat_port_reference {clock} {
         }
 
         set flat_references {}
-        dict for {measured arrivals} [clock_arrivals [check_corner] $registers -by_clock] {
+        dict for {measured arrivals} [clock_arrivals_by_clock [check_corner] $registers] {
             set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
             set best ""
             foreach name [lsort [dict keys $arrivals]] {

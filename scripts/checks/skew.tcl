@@ -90,7 +90,7 @@ if {![llength $registers]} {
 set corner [check_corner]
 set worst 0.0
 set words {}
-set by_clock [clock_arrivals $corner $registers -by_clock]
+set by_clock [clock_arrivals_by_clock $corner $registers]
 if {![dict exists $by_clock core_clk]} {
     fail "$label: core_clk reaches no register at $corner"
 }
@@ -103,7 +103,7 @@ dict for {clock arrivals} $by_clock {
     set worst [expr {max($worst, $skew)}]
     lappend words [format "%s %s %.1f ps over %d registers" [string toupper $corner] $clock $skew [dict size $arrivals]]
     if {$clock eq "core_clk"} {
-        set macro_arrivals [clock_arrivals $corner $macros -by_clock]
+        set macro_arrivals [clock_arrivals_by_clock $corner $macros]
         if {[dict exists $macro_arrivals core_clk]} {
             set offsets [lmap time [dict values [dict get $macro_arrivals core_clk]] { expr {$time - $mean} }]
             puts [format "NOTE skew %s: %s macro clock pins %+.1f to %+.1f ps from the register mean (%d pins)" \
