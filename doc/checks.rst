@@ -134,7 +134,16 @@ port, and it is reported beside the count rather than in it. The ratio of the
 count to the estimate must lie within the tolerance column (25%). When a level
 stays outside it, the estimate in the table is corrected from the plan, never
 the design padded or cut to fit. A last ``NOTE`` line sums all levels (eight
-lanes, the top and the macros) for the record.
+lanes, the top, the spares and the macros) for the record.
+
+The spare cells for later metal-only changes are placed in clusters in both
+levels (doc/floorplan.rst, spare cells). Every one of them has a name that
+starts with ``spare_``, and the check knows them by that name alone. The
+estimate is of the design's own logic, so the spares are left out of the count
+and reported beside it, as gates, flops and tie cells with the number of
+clusters. For example, the development lane reads 25,340 instances as
+placed, 1.06 of its estimate, beside 294 spares in 16 clusters (226 gates,
+26 flops and 42 tie cells).
 
 SLVT share
 ----------
@@ -375,11 +384,12 @@ Bad inputs
      - Bad input
      - Expected failure
    * - ``count``
-     - ``tests/cases/checks/lane_small.def``, ten cells and seven macros
+     - ``tests/cases/checks/lane_small.def``, ten cells, three spares and
+       seven macros
      - far below the estimate, one macro short
    * - ``slvt``
-     - the same DEF, four of its ten cells SLVT
-     - 40% SLVT
+     - the same DEF, five of its ten cells SLVT
+     - 38.5% SLVT of the thirteen cells with the spares
    * - ``skew``
      - the routed lane with one leaf clock net 200 times more resistive,
        made by ``make_bad.py slow-clock``

@@ -2,7 +2,8 @@
 import argparse
 from pathlib import Path
 
-from layout_files import CELL_LEFS, CheckError, classify, latest_stage, lef_classes, read_def, run, verdict
+from layout_files import (CELL_LEFS, CheckError, classify, latest_stage, lef_classes, read_def, run, spare_counts,
+                          split_spares, verdict)
 
 
 def read_estimates(path):
@@ -32,24 +33,37 @@ def port_buffers(cells, nets):
     return len(found)
 
 
+def counted(number, noun):
+    return f"{number:,} {noun}{'' if number == 1 else 's'}"
+
+
 def count_level(level, layout_dir, def_path, estimate):
     stage, path = ("given", Path(def_path)) if def_path else latest_stage(layout_dir)
     apart = estimate["port_buffers"] == "apart"
     _, components, nets = read_def(path, nets=apart)
     cells, blocks, _ = classify(components, lef_classes(CELL_LEFS), {estimate["macro"]})
+    logic, spares = split_spares(cells)
     macros = sum(1 for block in blocks if block["master"] == estimate["macro"])
     others = sorted({block["master"] for block in blocks} - {estimate["macro"]})
-    buffers = port_buffers(cells, nets) if apart else 0
+    buffers = port_buffers(logic, nets) if apart else 0
     if apart and buffers == 0:
         raise CheckError(f"{level}: no port buffers found in {path}")
 
-    own = len(cells) - buffers
+    # The estimate is of the design's own logic, so the spares stand beside it.
+    own = len(logic) - buffers
     ratio = own / estimate["instances"]
     tolerance = estimate["tolerance_pct"] / 100
-    text = f"{own:,} instances as placed ({stage}, {path.name}"
+    text = f"{own:,} instances as placed without spares ({stage}, {path.name}"
     text += f", plus {buffers:,} port buffers)" if apart else ")"
     text += f", {ratio:.2f} of the estimate {estimate['instances']:,.0f} (within {estimate['tolerance_pct']:.0f}%)"
     text += f"; {macros} {estimate['macro']} of {estimate['macros']:.0f}"
+    if spares:
+        kinds = spare_counts(spares)
+        text += (f"; beside them {counted(len(spares), 'spare')} in {counted(kinds['clusters'], 'cluster')} "
+                 f"({counted(kinds['gates'], 'gate')}, {counted(kinds['flops'], 'flop')}, "
+                 f"{counted(kinds['ties'], 'tie cell')})")
+    else:
+        text += "; no spares"
     passed = abs(ratio - 1) <= tolerance and macros == estimate["macros"] and not others
     if others:
         text += f"; unexpected blocks {', '.join(others)}"
@@ -75,7 +89,7 @@ def main():
     # Whole design, for the record only
     if {"adapt_lane", "adapt_top"} <= results.keys():
         lane, top = results["adapt_lane"][1], results["adapt_top"][1] - 8
-        print(f"NOTE count all levels: {8 * lane + top:,} instances with the port buffers and macros "
+        print(f"NOTE count all levels: {8 * lane + top:,} instances with the port buffers, spares and macros "
               f"(8 x {lane:,} lane on {results['adapt_lane'][2]}, {top:,} top on {results['adapt_top'][2]})")
     return all(result[0] for result in results.values())
 

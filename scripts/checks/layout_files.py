@@ -8,6 +8,7 @@ from pathlib import Path
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 CELL_LEFS = [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 STAGES = ("final", "clock", "place")
+SPARE_PREFIX = "spare_"
 
 
 class CheckError(Exception):
@@ -171,6 +172,32 @@ def classify(components, classes, macros):
         else:
             cells.append(entry)
     return cells, blocks, physical
+
+
+def split_spares(cells):
+    """Cells of the level's own logic, and the spare cells, known by their name."""
+    own = [cell for cell in cells if not cell["name"].startswith(SPARE_PREFIX)]
+    spares = [cell for cell in cells if cell["name"].startswith(SPARE_PREFIX)]
+    return own, spares
+
+
+def spare_counts(spares):
+    """Spare gates, flops, tie cells and clusters."""
+    counts = {"gates": 0, "flops": 0, "ties": 0}
+    clusters = set()
+    for cell in spares:
+        match = re.match(rf"{SPARE_PREFIX}(c\d+)_", cell["name"])
+        if not match:
+            raise CheckError(f"spare {cell['name']} names no cluster")
+        clusters.add(match.group(1))
+        if cell["master"].startswith("TIE"):
+            counts["ties"] += 1
+        elif re.match(r"(DFF|SDF)", cell["master"]):
+            counts["flops"] += 1
+        else:
+            counts["gates"] += 1
+    counts["clusters"] = len(clusters)
+    return counts
 
 
 def read_voltages(path):
