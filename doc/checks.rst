@@ -150,7 +150,9 @@ SLVT share
 
 ``slvt.py`` reads the same DEFs and divides the SLVT cells (masters ending in
 ``_SL``) by all standard cells, fill, decap, taps and macros left out. The
-limit is 35% at each level.
+limit is 35% at each level. The target is on the cells as placed, so the
+spares and their tie cells count in the denominator, and the verdict line says
+so and gives their number.
 
 Clock skew
 ----------

@@ -3,7 +3,7 @@ import argparse
 import re
 from pathlib import Path
 
-from layout_files import CELL_LEFS, CheckError, classify, latest_stage, lef_classes, read_def, run, verdict
+from layout_files import CELL_LEFS, CheckError, classify, latest_stage, lef_classes, read_def, run, split_spares, verdict
 
 LIMIT_PCT = 35.0
 MACROS = {"fakeregfile_64x64", "adapt_lane"}
@@ -22,9 +22,12 @@ def share(level, layout_dir, def_path):
         if not match:
             raise CheckError(f"{path}: no threshold in master {cell['master']} of {cell['name']}")
         flavours[match.group(1)] += 1
+    # The limit is on every standard cell as placed, so the spares count in.
+    spares = len(split_spares(cells)[1])
     percent = 100 * flavours["SL"] / len(cells)
-    text = (f"{percent:.1f}% SLVT of {len(cells):,} cells ({stage}, {path.name}; RVT {flavours['R']:,}, "
-            f"LVT {flavours['L']:,}, SLVT {flavours['SL']:,}), at most {LIMIT_PCT:.0f}%")
+    text = (f"{percent:.1f}% SLVT of {len(cells):,} cells, spares included ({stage}, {path.name}; "
+            f"RVT {flavours['R']:,}, LVT {flavours['L']:,}, SLVT {flavours['SL']:,}; {spares:,} spares), "
+            f"at most {LIMIT_PCT:.0f}%")
     return verdict(f"slvt {level}", percent <= LIMIT_PCT, text)
 
 
