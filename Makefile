@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-lane synth-top equiv-lane equiv-lane-placed \
         early-lane early-top bench bench-lane bench-top bench-banks4 signoff signoff-lane signoff-top \
-        signoff-1.2 signoff-lane-eco signoff-top-eco ci clean-synth \
+        signoff-eco signoff-lane-eco signoff-top-eco ci clean-synth \
         handoff
 
 .DEFAULT_GOAL := all
@@ -143,38 +143,23 @@ bench-banks4:
 	tail -1 $(BANKS4)/forwarding4.log | grep -qx 'BENCH PASS' || { tail -20 $(BANKS4)/forwarding4.log; exit 1; }
 	tail -3 $(BANKS4)/forwarding4.log
 
-# Whole runs of release 1.3, the lane first, because the top's levels check
-# reads its report. make builds release 1.2's levels and the lane's ECO, and
-# the lane's sign-off starts once release 1.3's layout folder is complete,
-# the top's GDS with the ECO's lane included. The checks that read the
-# layouts and sign-off's extraction go beside the top's sign-off. The drop
-# check at the clock buffers reads the top's drop reports, so it comes last.
-# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
+# Whole runs, the lane first, because the top's levels check reads its
+# report. The top's layout goes on beside the lane's sign-off, and the checks
+# that read the layouts and sign-off's extraction go beside the top's
+# sign-off. The drop check at the clock buffers reads the top's drop reports,
+# so it comes last. SIGNOFF_RECORD=--record writes the runs' figures to
+# runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
 signoff:
 	status=0; \
-	$(MAKE) -j2 signoff-lane-eco eco-layout || status=1; \
-	$(MAKE) -j2 signoff-top-eco checks-beside-signoff || status=1; \
+	$(MAKE) -j2 signoff-lane $(TOP_FINAL) || status=1; \
+	$(MAKE) -j2 signoff-top checks-beside-signoff || status=1; \
 	$(MAKE) ir-clock || status=1; \
 	exit $$status
 
 LANE_FINAL ?= build/layout/adapt_lane/final.gds
 TOP_FINAL ?= build/layout/adapt_top/final.gds
-ECO_SIGNOFF := build/eco/signoff
-
-signoff-lane-eco: $(ECO_LANE_NETLIST) eco-layout $(MACRO_VIEW)
-	$(SIGNOFF) signoff/adapt_lane_eco.toml $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF)/adapt_lane
-
-signoff-top-eco: $(TOP_NETLIST) eco-layout
-	$(SIGNOFF) signoff/adapt_top_eco.toml $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF)/adapt_top
-
-# Release 1.2's levels, signed off as they were released
-signoff-1.2:
-	status=0; \
-	$(MAKE) -j2 signoff-lane $(TOP_FINAL) || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	exit $$status
 
 signoff-lane: $(LANE_NETLIST) $(LANE_FINAL) $(MACRO_VIEW)
 	$(SIGNOFF) signoff/adapt_lane.toml $(SIGNOFF_RECORD) --out build/signoff-full/adapt_lane
@@ -182,10 +167,26 @@ signoff-lane: $(LANE_NETLIST) $(LANE_FINAL) $(MACRO_VIEW)
 signoff-top: $(TOP_NETLIST) $(TOP_FINAL)
 	$(SIGNOFF) signoff/adapt_top.toml $(SIGNOFF_RECORD) --out build/signoff-full/adapt_top
 
+# Whole runs after a lane ECO, on the ECO's lane and the released top
+ECO_SIGNOFF := build/eco/signoff
+
+signoff-eco:
+	status=0; \
+	$(MAKE) -j2 signoff-lane-eco eco-layout || status=1; \
+	$(MAKE) -j2 signoff-top-eco checks-beside-signoff CHECK_LAYOUT=$(ECO_LAYOUT) CHECK_SIGNOFF=$(ECO_SIGNOFF) \
+	    || status=1; \
+	$(MAKE) ir-clock CHECK_LAYOUT=$(ECO_LAYOUT) CHECK_SIGNOFF=$(ECO_SIGNOFF) || status=1; \
+	exit $$status
+
+signoff-lane-eco: $(ECO_LANE_NETLIST) eco-layout $(MACRO_VIEW)
+	$(SIGNOFF) signoff/adapt_lane_eco.toml $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF)/adapt_lane
+
+signoff-top-eco: $(TOP_NETLIST) eco-layout
+	$(SIGNOFF) signoff/adapt_top_eco.toml $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF)/adapt_top
+
 # Continuous integration
 # Independent steps run side by side, and a failing step does not stop the
 # others, so one run reports every failure. The bench and synthesis come first,
-# with release 1.3's bench and the mutants of its changed lines,
 # then the lane's flow through global placement, then the checks on its netlist
 # and on both levels' constraints. CI places only the lane, so the top's early
 # run takes the synthesized netlist even where an older top DEF lies in build/.
@@ -195,7 +196,7 @@ FLOORPLAN_CHECK_TARGET ?= check-floorplan
 
 ci:
 	status=0; \
-	$(MAKE) -k -j6 bench-lane bench-top bench-banks4 bench-eco eco-mutants synth-lane synth-top || status=1; \
+	$(MAKE) -k -j6 bench-lane bench-top bench-banks4 synth-lane synth-top || status=1; \
 	$(MAKE) $(LANE_PLACE_TARGET) || status=1; \
 	$(MAKE) -k -j3 equiv-lane-placed early-lane early-top TOP_PLACED_DEF= || status=1; \
 	$(MAKE) $(FLOORPLAN_CHECK_TARGET) || status=1; \
@@ -206,5 +207,4 @@ clean-synth:
 
 include flow/flow.mk
 include eco/eco.mk
-include eco/bench.mk
 include flow/handoff.mk

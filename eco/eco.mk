@@ -1,15 +1,20 @@
-# Release 1.3: a functional ECO on release 1.2. The frozen sources stay as they
-# are, and the patches in eco/ are applied, in name order, to a copy of them in
-# build/eco/src, whose vectors the patched model then writes again. Vectors of
-# new runs are committed too, and must equal what the patched model writes.
+# Functional ECOs on a released layout. The released sources stay as they
+# are, and a change comes as patches in eco/ (NN-name.patch), applied in name
+# order to a copy of the sources in build/eco/src, whose vectors the patched
+# model then writes again. The change also brings eco/change.mk, which sets
+# ECO_REGISTERS (the registers whose fan-in cones it replaces) and
+# ECO_NEW_CASES (vectors of its own runs, committed as the patched model
+# writes them), and signoff/adapt_lane_eco_change.toml with the sign-off's
+# exceptions and goals for that change. With no patches the ECO targets stop.
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model sim tests/cases
 ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f | sort)
-# Vectors of release 1.3's own runs, committed as the patched model writes them
-ECO_NEW_CASES := zero_error.vec
+ECO_NEW_CASES :=
+ECO_REGISTERS :=
+-include eco/change.mk
 
 .PHONY: eco-src
 
@@ -19,6 +24,7 @@ $(ECO_SRC)/inputs.sha: FORCE
 	$(call stamp,$(ECO_PATCHES) $(ECO_COPIED_FILES) eco/eco.mk,)
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
+	$(if $(ECO_PATCHES),,@echo "no change in eco/: no patch to apply"; exit 1)
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new/tests
 	cp -r rtl tb model sim $(ECO_SRC).new/
@@ -36,8 +42,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 	mv $(ECO_SRC).new $(ECO_SRC)
 	touch $@
 
-# Bench, coverage and mutants of release 1.3 through sign-off, at the lane,
-# where the changed module is
+# Bench, coverage and mutants of the patched sources through sign-off, at the lane
 .PHONY: bench-eco
 
 bench-eco: $(ECO_SRC)/applied $(MACRO_VIEW)
@@ -63,11 +68,10 @@ $(ECO_LANE_NETLIST): $(ECO_SYNTH)/adapt_lane/inputs.sha
 	    || { tail -30 $(@D)/synth.log; exit 1; }
 	cat $(@D)/results.txt $(@D)/threshold.txt
 
-# Lane ECO on release 1.2's routed lane
-# The RTL patch changes the next state of the four levels alone. The error
-# signs share the levels' comparators, so their registers are patched too,
-# and the old comparators can go. eco_cone.py stops when any other register
-# of the new netlist differs from release 1.2's under random values.
+# Lane ECO on the release's routed lane
+# eco_cone.py copies the new netlist's cones of ECO_REGISTERS into the routed
+# lane, and stops when any other register of the new netlist differs from the
+# release's under random values.
 ECO_LAYOUT := build/eco/layout
 ECO_LANE := $(ECO_LAYOUT)/adapt_lane
 ECO_REGISTERS := u_error.level* u_error.s1_neg*
@@ -83,6 +87,7 @@ $(ECO_LANE)/patch.sha: FORCE
 	$(call stamp,flow/adapt_lane/eco_cone.py,$(ECO_REGISTERS))
 
 $(ECO_LANE)/patch.txt: $(ECO_LANE)/patch.sha $(LANE_NETLIST) $(ECO_LANE_NETLIST)
+	$(if $(ECO_REGISTERS),,@echo "eco/change.mk sets no ECO_REGISTERS"; exit 1)
 	python3 flow/adapt_lane/eco_cone.py $(LANE_NETLIST) $(ECO_LANE_NETLIST) --liberty $(ECO_LIBERTY) \
 	    --registers $(foreach pattern,$(ECO_REGISTERS),'$(pattern)') --patch $@.new > $(@D)/patch.log 2>&1 || { tail -5 $(@D)/patch.log; exit 1; }
 	mv $@.new $@
@@ -91,14 +96,17 @@ $(ECO_LANE)/patch.txt: $(ECO_LANE)/patch.sha $(LANE_NETLIST) $(ECO_LANE_NETLIST)
 $(ECO_LANE)/eco.sha: FORCE
 	$(call stamp,$(LANE_FLOW) flow/adapt_lane/eco.tcl flow/common/fill.tcl,$(LAYOUT))
 
-$(ECO_LANE)/route.odb: $(ECO_LANE)/eco.sha $(ECO_LANE)/patch.txt $(LANE_LAYOUT)/final.odb $(ECO)/release_1_2_lane.checked
+$(ECO_LANE)/route.odb: $(ECO_LANE)/eco.sha $(ECO_LANE)/patch.txt $(LANE_LAYOUT)/final.odb $(ECO)/release_lane.checked
 	ECO_OUT=$(@D) ECO_PATCH=$(@D)/patch.txt $(call run_stage,flow/adapt_lane/eco.tcl,$(@D)/eco.log)
 
 $(ECO_LANE)/final.sha: FORCE
-	$(call stamp,$(LANE_FLOW) flow/adapt_lane/finish.tcl,$(LAYOUT))
+	$(call stamp,$(LANE_FLOW) flow/adapt_lane/finish.tcl flow/adapt_lane/report.tcl,$(LAYOUT))
 
 $(ECO_LANE)/final.odb: $(ECO_LANE)/final.sha $(ECO_LANE)/route.odb
 	LAYOUT_OUT=$(@D) $(call run_stage,flow/adapt_lane/finish.tcl,$(@D)/finish.log)
+	for corner in ss ff; do \
+	    CORNER=$$corner LAYOUT_OUT=$(@D) $(call run_stage,flow/adapt_lane/report.tcl,$(@D)/report_$$corner.log) || exit 1; \
+	done
 
 $(ECO_LANE)/final.def $(ECO_LANE)/final.v $(ECO_LANE)/final.spef: $(ECO_LANE)/final.odb
 	@:
@@ -120,9 +128,10 @@ $(ECO_LANE)/views/adapt_lane_ss.lib $(ECO_LANE)/views/adapt_lane_ff.lib $(ECO_LA
 	@:
 
 # Frozen-layout exceptions
-# The names of the removed gates are committed, so that the lane's ECO
-# configuration states them. The ECO stops when the committed list is not
-# the one that its stage wrote; make eco-except writes it again.
+# The names of the removed gates are committed in the change's sign-off
+# file, so that the lane's ECO configuration states them. The ECO stops when
+# the committed list is not the one that its stage wrote; make eco-except
+# writes it again.
 ECO_EXCEPT := signoff/adapt_lane_eco_removed.toml
 
 .PHONY: eco-except
@@ -137,24 +146,24 @@ $(ECO_LANE)/except.checked: $(ECO_LANE)/except.toml $(ECO_EXCEPT)
 	cmp -s $< $(ECO_EXCEPT) || { echo "$(ECO_EXCEPT) is not the ECO's list of removed gates; run make eco-except"; exit 1; }
 	touch $@
 
-# Release 1.2's layouts, rebuilt
-# The lane's ECO starts from release 1.2's routed lane, and the top's release
-# 1.3 sign-off reads release 1.2's top layout. Both DEFs must be the release's,
-# byte for byte.
-RELEASE_1_2_LAYOUTS := runs/release_1_2_layouts.sha256
+# The released layouts, rebuilt
+# The lane's ECO starts from the released routed lane, and the top's ECO
+# sign-off reads the released top layout. make rebuilds both from the
+# released scripts, and both DEFs must be the release's, byte for byte.
+RELEASE_LAYOUTS := runs/release_1_4_layouts.sha256
 
-$(ECO)/release_1_2_lane.checked: $(LANE_LAYOUT)/final.def $(RELEASE_1_2_LAYOUTS) scripts/checks/layout_hashes.py
-	python3 scripts/checks/layout_hashes.py $(RELEASE_1_2_LAYOUTS) --only adapt_lane
+$(ECO)/release_lane.checked: $(LANE_LAYOUT)/final.def $(RELEASE_LAYOUTS) scripts/checks/layout_hashes.py
+	python3 scripts/checks/layout_hashes.py $(RELEASE_LAYOUTS) --only adapt_lane
 	touch $@
 
-$(ECO)/release_1_2_top.checked: $(TOP_LAYOUT)/final.def $(RELEASE_1_2_LAYOUTS) scripts/checks/layout_hashes.py
-	python3 scripts/checks/layout_hashes.py $(RELEASE_1_2_LAYOUTS) --only adapt_top
+$(ECO)/release_top.checked: $(TOP_LAYOUT)/final.def $(RELEASE_LAYOUTS) scripts/checks/layout_hashes.py
+	python3 scripts/checks/layout_hashes.py $(RELEASE_LAYOUTS) --only adapt_top
 	touch $@
 
-# Release 1.3's layout folder
-# The lane's folder holds the ECO's own files and release 1.2's placement log,
-# which records the scan chains. The top's holds release 1.2's files and its
-# GDS merged with the ECO's lane.
+# The ECO's layout folder
+# The lane's folder holds the ECO's own files and the release's placement
+# log, which records the scan chains. The top's holds the release's files and
+# its GDS merged with the ECO's lane.
 ECO_TOP := $(ECO_LAYOUT)/adapt_top
 # The placement logs have no rule of their own, and come with the placed databases.
 ECO_TOP_LINKED := final.odb final.def final.v final.spef place.log place.def place.v
@@ -162,7 +171,7 @@ ECO_TOP_LINKED := final.odb final.def final.v final.spef place.log place.def pla
 $(ECO_LANE)/place.log: $(LANE_LAYOUT)/place.odb
 	ln -sfn ../../../layout/adapt_lane/place.log $@
 
-$(ECO_TOP)/linked: $(ECO)/release_1_2_top.checked \
+$(ECO_TOP)/linked: $(ECO)/release_top.checked \
     $(addprefix $(TOP_LAYOUT)/,$(filter-out place.log,$(ECO_TOP_LINKED)))
 	mkdir -p $(@D)
 	for file in $(ECO_TOP_LINKED); do ln -sfn ../../../layout/adapt_top/$$file $(@D)/$$file; done
@@ -183,9 +192,9 @@ $(ECO_TOP)/final.gds: $(TOP_LAYOUT)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/
 eco-layout: $(ECO_LANE)/final.gds $(ECO_LANE)/views/adapt_lane.lef $(ECO_LANE)/place.log $(ECO_LANE)/except.checked \
     $(ECO_TOP)/linked $(ECO_TOP)/final.gds
 
-# Picture of the ECO's lane: the new cells, the sample register, the rest of
+# Picture of the ECO's lane: the new cells, the spares, the sample register,
 # the error unit, the clock tree and the hold buffers
-ECO_PICTURE_GROUPS := ^eco_ ^u_sample ^u_error ^clkbuf ^hold
+ECO_PICTURE_GROUPS := ^eco_ ^spare_=ffffff ^u_sample ^u_error ^clkbuf ^hold
 
 runs/lane_eco_route.png: $(ECO_LANE)/final.def flow/common/layout_picture.py
 	$(LAYOUT_PICTURE) -rd def_file=$< -rd png_file=$@ -rd width=1200 -rd 'groups=$(ECO_PICTURE_GROUPS)' \

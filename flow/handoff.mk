@@ -1,10 +1,11 @@
 # Hand-off views of both levels from the final databases of the release, into
-# build/handoff. The release is 1.3, the ECO's lane and release 1.2's top.
+# build/handoff. After an ECO, HANDOFF_LAYOUT=build/eco/layout and
+# IR_SIGNOFF=build/eco/signoff take the ECO's lane and the released top.
 # Each view is written in a session of its own, Liberty and SPEF one corner a
 # session, and a recipe fails when its file is missing or empty.
 
 HANDOFF := build/handoff
-HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
+HANDOFF_LAYOUT ?= $(LAYOUT_DIR)
 HANDOFF_LEVELS := adapt_lane adapt_top
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift mbist
@@ -77,7 +78,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 
 # Virus drop of the lane instances and clock cells, both levels summed, from
 # the whole sign-off runs, with a drop map of the top
-IR_SIGNOFF ?= build/eco/signoff
+IR_SIGNOFF ?= build/signoff-full
 
 ir-report:
 	python3 scripts/ir_report.py --lane-ir $(IR_SIGNOFF)/adapt_lane/ir --top-ir $(IR_SIGNOFF)/adapt_top/ir \

@@ -1,5 +1,8 @@
-# Lane partition, release 1.3: the functional ECO on release 1.2
-include = ["signoff/adapt_lane.limits.toml", "signoff/adapt_lane_eco_removed.toml"]
+# Lane partition after a functional ECO on the released lane
+# A change brings its removed gates (signoff/adapt_lane_eco_removed.toml,
+# written by make eco-except) and its goals (signoff/adapt_lane_eco_goals.toml,
+# planned from its cones), so this configuration stops without a change.
+include = ["signoff/adapt_lane.limits.toml", "signoff/adapt_lane_eco_removed.toml", "signoff/adapt_lane_eco_goals.toml"]
 design = "designs/adapt_lane_eco.json"
 # The released lane keeps its name, so that the top, its record rows and
 # the hand-off know it as before.
@@ -10,37 +13,11 @@ synth = "build/eco/synth/adapt_lane/adapt_lane.v"
 def = "build/eco/layout/adapt_lane/final.def"
 gds = "build/eco/layout/adapt_lane/final.gds"
 
-# Release 1.2's routed lane, rebuilt by make from the frozen scripts
+# The released routed lane, rebuilt by make from the released scripts
 [frozen]
 start = "build/layout/adapt_lane/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the gates under except are release 1.2's cones of the levels and error signs, which the patched RTL's cones replace and which were left without a load"
-
-# Targets of the ECO, planned from its cones (flow/adapt_lane/eco_cone.py and
-# the ECO stage's eco_plan.rpt). Release 1.2's cones of the levels and error
-# signs hold 902 gates and the new ones 1,002. Timing repair may add up to
-# half again in buffers, and about three nets a new gate are routed again:
-# its own, its inputs at the registers and the neighbours that the router
-# moves.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 902
-
-[[goal]]
-figure = "cells_added"
-max = 1503
-
-[[goal]]
-figure = "nets_rerouted"
-max = 3006
+reason = "the gates under except are the released cones of the registers that the change patches, which the patched RTL's cones replace and which were left without a load"
 
 [[mode]]
 name = "func"

@@ -4,7 +4,8 @@ design = "design.json"
 
 # The timing audits trace each of the 7,923 port bits alone, before and after
 # the exceptions, at 0.35 to 0.6 s a bit with parasitics (a whole search of
-# the timing graph each time), so an audit takes 90 to 160 minutes.
+# the timing graph each time). On release 1.3's layouts the audits took 42
+# minutes (runs/release_1_3_signoff.rst).
 patience = 3
 
 # The layout stage whose DEF the layout checks read; -D stage=place runs the

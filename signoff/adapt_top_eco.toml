@@ -1,6 +1,6 @@
-# Top level, release 1.3: release 1.2's top layout with the ECO's lane. make
-# signoff checks that the top's final DEF is release 1.2's, byte for byte
-# (runs/release_1_2_layouts.sha256), since [frozen] can't compare a layout
+# Top level after a lane ECO: the released top layout with the ECO's lane.
+# make checks that the top's final DEF is the release's, byte for byte
+# (runs/release_1_4_layouts.sha256), since [frozen] can't compare a layout
 # with itself.
 include = "signoff/adapt_top.limits.toml"
 design = "designs/adapt_top_eco.json"
@@ -8,7 +8,8 @@ name = "adapt_top"
 
 # The timing audits trace each of the 7,923 port bits alone, before and after
 # the exceptions, at 0.35 to 0.6 s a bit with parasitics (a whole search of
-# the timing graph each time), so an audit takes 90 to 160 minutes.
+# the timing graph each time). On release 1.3's layouts the audits took 42
+# minutes (runs/release_1_3_signoff.rst).
 patience = 3
 
 [files]
