@@ -316,6 +316,13 @@ trace must cover every scan flop once, and the flops of each chain must match
 the ``Scan chain N: M flops`` lines that the layout's stitching wrote, where
 that log exists. No chain may hold more than 1,200 flops of its own.
 
+Spare flops (``DFFHQNx1_ASAP7_75t_R``, named ``spare_``) have no scan pins
+and belong on no chain. A chain that reaches a spare flop on ``SI``, or that
+ends on a spare's ``D``, fails the check with the chain and the spare's name.
+A spare whose ``D`` hangs on a chain net beside the next scan input has been
+put to use by a later change and is not on the chain. The verdict line gives
+the number of spare flops, which the trace found on no chain.
+
 The simulation then shifts a random pattern into every chain at once in shift
 mode (``test_mode`` and ``scan_en`` at 1, ``core_clk`` at 10 ns,
 ``trst_n`` low) for the longest chain plus 64 cycles. It runs on the
@@ -410,6 +417,11 @@ Bad inputs
        middle of chain 0, made by ``make_bad.py swap-pins``. The trace still
        passes, so the simulation must find it.
      - chain 0 shows no pattern
+   * - ``scan-shift`` (spares)
+     - the routed lane with its first spare flop put into chain 0 before the
+       chain's middle flop, ``D`` on the chain and ``QN`` on that flop's
+       ``SI``, made by ``make_bad.py spare-on-chain``
+     - a spare flop on chain 0
    * - ``four-state``
      - ``tests/cases/checks/four_state_unreset.sv``, a stand-in top whose
        ``axi_bvalid`` comes from a register without reset

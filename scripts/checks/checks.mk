@@ -174,13 +174,15 @@ bad_verdict_skew = skew adapt_lane SS: [0-9.]+ ps worst
 bad_verdict_flat-timing = flat-timing SS func: setup WNS -[0-9.]+ ps
 bad_verdict_ir-clock = ir-clock (lane|top) buffers \(.*\) at 1x: [0-9.]+% of
 bad_verdict_scan-shift = scan-shift adapt_lane: chain [0-9]+: (no shifted pattern|pattern after)
+bad_verdict_scan-shift-spare = scan-shift adapt_lane: chain [0-9]+: spare flop [^ ]+ on the chain
 bad_verdict_four-state = four-state: control outputs unknown in [0-9]+ of
 bad_verdict_views = views: adapt_lane FF: [0-9]+ arcs, most optimistic
 bad_verdict_release-layouts = release layout build/layout/adapt_lane/final.def: [0-9a-f]+, the release has
 
-# The lane's routed views with one leaf clock net 200 times slower, and with
-# SE and D swapped on one scan flop. The top's drop reports with one clock gate
-# and one lane's supply node above their shares.
+# The lane's routed views with one leaf clock net 200 times slower, with SE
+# and D swapped on one scan flop, and with a spare flop put into a chain. The
+# top's drop reports with one clock gate and one lane's supply node above
+# their shares.
 bad_skew = $(call check_timer,$(CHECKS)/skew.tcl,$(BAD)/skew/lane.log,skew adapt_lane, \
     SKEW_SCOPE=lane CHECK_CORNER=ss LAYOUT_DIR=$(BAD)/layout SIGNOFF_FULL=$(BAD)/none)
 
@@ -204,6 +206,8 @@ bad_ir_clock = python3 $(CHECKS)/ir_clock.py --lane-ir $(CHECK_SIGNOFF)/adapt_la
     --top-def $(CHECK_SIGNOFF)/adapt_top/layout/final.def --layout $(CHECK_LAYOUT)
 bad_scan_shift = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/scan/adapt_lane.v --layout $(CHECK_LAYOUT) \
     --layout-log $(CHECK_LAYOUT)/adapt_lane/place.log --out $(BAD)/scan --jobs $(CHECK_THREADS)
+bad_scan_spare = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/scan/adapt_lane_spare.v \
+    --layout $(CHECK_LAYOUT) --out $(BAD)/scan-spare --jobs $(CHECK_THREADS)
 
 # The lane's slow view given as its fast one, as a session with both corners
 # loaded writes it, against the lane's own fast slacks. The fast conditions
@@ -235,6 +239,9 @@ checks-bad:
 	python3 $(CHECKS)/make_bad.py swap-pins $(CHECK_LAYOUT)/adapt_lane/final.v $(BAD)/scan/adapt_lane.v SE D \
 	    || status=1; \
 	$(call expect_failure,$(bad_scan_shift),scan-shift); \
+	python3 $(CHECKS)/make_bad.py spare-on-chain $(CHECK_LAYOUT)/adapt_lane/final.v $(BAD)/scan/adapt_lane_spare.v \
+	    || status=1; \
+	$(call expect_failure,$(bad_scan_spare),scan-shift-spare); \
 	$(call expect_failure,python3 $(CHECKS)/four_state.py --simulate "$(SIMULATE)" \
 	    --files $(CHECK_CASES)/four_state_unreset.sv --out $(BAD)/four-state,four-state); \
 	$(call expect_failure,$(bad_views),views); \

@@ -2,6 +2,8 @@
 
 slow-clock SPEF OUT: one leaf clock net of the SPEF gets 200 times its resistance.
 swap-pins NETLIST OUT PIN PIN: the two pins of the middle scan flop of chain 0 swap their nets.
+spare-on-chain NETLIST OUT: the first spare flop goes into chain 0 before its middle scan flop, D on
+    that flop's scan input net and QN on its SI.
 hot-clock IR DEF OUT: the top's drop reports with one clock gate of the top at 1.5% on VDD and
     u_lane0's supply node at 1.1%, each over the clock buffers' 1.44% with its share.
 long-wire SPEF OUT: the stitched SPEF with the first lane output net stretched to 5 kOhm and
@@ -46,6 +48,39 @@ def swap_pins(source, target, first, second):
                      lambda match: f".{match.group(1)}({nets[second if match.group(1) == first else first]})", pins)
     Path(target).write_text(text[:flop.start(1)] + swapped + text[flop.end(1):])
     print(f"{target}: {name} has {first} and {second} swapped")
+
+
+def spare_on_chain(source, target):
+    sys.path.insert(0, str(Path(__file__).parent))
+    from netlist import read_netlist
+    from scan_shift import Graph, kept, trace
+
+    module = read_netlist(source, keep=kept)["adapt_lane"]
+    _, _, members, _ = trace(Graph(module, {}), "scan_in[0]", {})
+    name = members[len(members) // 2]
+    text = Path(source).read_text()
+    escaped = re.escape("\\" + name) if re.search(r"[^\w]", name) else re.escape(name)
+    flop = re.search(r"^\s*SDFH\w+ " + escaped + r"\s+\(([^;]*)\);", text, re.M)
+    scan_input = re.search(r"\.SI\(([^)]*)\)", flop.group(1))
+    spare = re.search(r"^\s*DFFHQN\w+ (spare_\S+)\s+\(([^;]*)\);", text, re.M)
+    if not spare:
+        sys.exit(f"{source}: no spare flop")
+    data = re.search(r"\.D\(([^)]*)\)", spare.group(2))
+    if re.search(r"\.QN\(", spare.group(2)):
+        sys.exit(f"{source}: spare flop {spare.group(1)} drives a net")
+
+    # Later edits first, so that the earlier offsets hold
+    link = "spare_on_chain"
+    edits = sorted([
+        (flop.start(1) + scan_input.start(1), flop.start(1) + scan_input.end(1), link),
+        (spare.start(2) + data.start(), spare.start(2) + data.end(), f".D({scan_input.group(1)}),\n    .QN({link})"),
+    ], reverse=True)
+    for start, end, replacement in edits:
+        text = text[:start] + replacement + text[end:]
+    declaration = re.search(r"^module adapt_lane\b[^;]*;\n", text, re.M | re.S)
+    text = text[:declaration.end()] + f" wire {link};\n" + text[declaration.end():]
+    Path(target).write_text(text)
+    print(f"{target}: {spare.group(1)} on chain 0 before {name}")
 
 
 def hot_clock(reports, def_path, target):
@@ -164,6 +199,8 @@ if __name__ == "__main__":
         slow_clock(*words)
     elif action == "swap-pins":
         swap_pins(*words)
+    elif action == "spare-on-chain":
+        spare_on_chain(*words)
     elif action == "hot-clock":
         hot_clock(*words)
     elif action == "long-wire":

@@ -5,7 +5,7 @@ import shlex
 import subprocess
 from pathlib import Path
 
-from layout_files import PLATFORM, CheckError, run, verdict
+from layout_files import PLATFORM, SPARE_PREFIX, CheckError, run, verdict
 from netlist import OUTPUT_PINS, read_netlist
 
 MODELS = PLATFORM / "verilog" / "stdcell"
@@ -14,6 +14,7 @@ MODEL_FILES = [MODELS / f"asap7sc7p5t_{group}_RVT_TT_201020.v" for group in ("AO
 MACRO_FILES = [Path("sim/macro_fault_pkg.sv"), Path("sim/fakeregfile_64x64.sv")]
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAP\w*|TAPCELL\w*)_ASAP7_75t_")
 PASSING = re.compile(r"^(BUF|HB\d|INV|AND2)\w*_ASAP7_75t_")
+FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_")
 PERIOD_NS = 10
 EXTRA_CYCLES = 64
 MOST_FLOPS = 1200
@@ -21,6 +22,10 @@ MOST_FLOPS = 1200
 
 def kept(master):
     return not PHYSICAL.match(master)
+
+
+class SpareOnChain(CheckError):
+    """A spare flop that a scan chain runs through."""
 
 
 def resolve(module, net):
@@ -38,6 +43,7 @@ class Graph:
         self.loads = {}
         self.outputs = {}
         self.flops = []
+        self.spares = []
         for master, name, pins in module.instances:
             block = blocks.get(master)
             for pin, nets in pins.items():
@@ -53,7 +59,10 @@ class Graph:
                         self.outputs[(name, bit)] = net
                     else:
                         self.loads.setdefault(net, []).append((master, name, bit))
-            if master.startswith("SDFH"):
+            if name.startswith(SPARE_PREFIX):
+                if FLOP.match(master):
+                    self.spares.append(name)
+            elif master.startswith("SDFH"):
                 self.flops.append(name)
         self.ports = {}
         for port, (width, direction) in module.ports.items():
@@ -67,7 +76,9 @@ class Graph:
         if self.ports.get(net, "").startswith("scan_out"):
             found.append((("port", self.ports[net]), 0))
         for master, name, pin in self.loads.get(net, []):
-            if master.startswith("SDFH") and pin == "SI":
+            if name.startswith(SPARE_PREFIX) and FLOP.match(master) and pin in ("SI", "D"):
+                found.append((("spare", name, pin), 0))
+            elif master.startswith("SDFH") and pin == "SI":
                 found.append((("flop", name), 0))
             elif master.startswith("SDFH") or depth >= 40:
                 continue
@@ -86,6 +97,15 @@ def trace(graph, start_port, lane_chains):
     length, parity, members = 0, 0, []
     while True:
         stops = graph.next_stops(net)
+        # A spare flop whose D hangs on a chain net beside the next scan input
+        # is in use, and the chain goes on. One that takes the chain on SI, or
+        # ends it on D, is on the chain.
+        spares = [stop for stop, _ in stops if stop[0] == "spare"]
+        stops = [stop for stop in stops if stop[0][0] != "spare"]
+        on_chain = [stop for stop in spares if stop[2] == "SI" or not stops]
+        if on_chain:
+            raise SpareOnChain(f"chain {re.sub(r'[^0-9]', '', start_port) or 0}: spare flop {on_chain[0][1]} "
+                               f"on the chain after {length} flops")
         if len(stops) != 1:
             where = members[-1] if members else start_port
             raise CheckError(f"chain from {start_port} has {len(stops)} next stops after {where} "
@@ -137,7 +157,7 @@ def trace_level(path, top, lane_chains=None, blocks=None):
         chains[index] = (length, parity, len(members))
         covered.extend(members)
     missing = len(graph.flops) - len(set(covered))
-    return modules, chains, missing
+    return modules, chains, missing, len(graph.spares)
 
 
 def harness(path, module, chains, cycles, seed):
@@ -217,7 +237,11 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     lane_path, lane_stage = pick("adapt_lane", arguments.lane_netlist if arguments.level == "adapt_top"
                                  else arguments.netlist)
-    lane_modules, lane_chains, lane_missing = trace_level(lane_path, "adapt_lane")
+    label = f"scan-shift {arguments.level}"
+    try:
+        lane_modules, lane_chains, lane_missing, lane_spares = trace_level(lane_path, "adapt_lane")
+    except SpareOnChain as fault:
+        return verdict(label, False, f"{fault} ({lane_path})")
     if lane_missing:
         raise CheckError(f"{lane_path}: {lane_missing} scan flops are in no chain")
     lane_lengths = {index: (length, parity) for index, (length, parity, _) in lane_chains.items()}
@@ -225,12 +249,16 @@ def main():
     notes = [f"lane {lane_stage}"]
 
     if arguments.level == "adapt_lane":
-        module, chains = lane_modules["adapt_lane"], lane_chains
+        module, chains, spares = lane_modules["adapt_lane"], lane_chains, lane_spares
         expected_log = arguments.layout_log or (None if arguments.netlist else f"{arguments.layout}/adapt_lane/place.log")
         own = dict(chains)
     else:
         top_path, top_stage = pick("adapt_top", arguments.netlist)
-        modules, chains, missing = trace_level(top_path, "adapt_top", lane_lengths, {"adapt_lane": lane_modules["adapt_lane"]})
+        try:
+            modules, chains, missing, spares = trace_level(top_path, "adapt_top", lane_lengths,
+                                                           {"adapt_lane": lane_modules["adapt_lane"]})
+        except SpareOnChain as fault:
+            return verdict(label, False, f"{fault} ({top_path})")
         if missing:
             raise CheckError(f"{top_path}: {missing} of the top's scan flops are in no chain")
         module = modules["adapt_top"]
@@ -291,13 +319,13 @@ def main():
                             f"expected after {length} {'inverted' if parity else 'upright'}")
     lengths = sorted(length for length, _, _ in chains.values())
     text = (f"{width} chains of {lengths[0]} to {lengths[-1]} flops shifted at {PERIOD_NS} ns in {simulator} "
-            f"on {', '.join(notes)}"
+            f"on {', '.join(notes)}, {spares} spare flops on no chain"
             f" ({'; '.join(str(path) for path in sources)})")
     if too_long:
         failures.append(f"chains {too_long} hold more than {MOST_FLOPS} flops of their own")
     if failures:
-        return verdict(f"scan-shift {arguments.level}", False, f"{'; '.join(failures[:4])}; {text}")
-    return verdict(f"scan-shift {arguments.level}", True, text)
+        return verdict(label, False, f"{'; '.join(failures[:4])}; {text}")
+    return verdict(label, True, text)
 
 
 if __name__ == "__main__":
