@@ -65,13 +65,13 @@ foreach inst [$block getInsts] {
 puts "Margin region members: $members"
 
 # Pin keep-outs
-# The lowest rows of each channel over the lane's north signal pins carry no
-# cells. Detailed routing stalled there twice, in rows that statistics logic,
-# the table access unit or repair buffers had filled to 76 to 84%: every wire
-# to those pins drops from M7 to M5 and fans out on M4 and M6 in that spot,
-# and the cells' own pins crowd M2 and M3 under it. A hard placement blockage
-# keeps legalization out too, so repair and hold buffers stay clear as well.
-set keepout_height 2.16
+# The lower half of each channel over the lane's north signal pins carries no
+# cells. Every wire to those pins drops from M7 to M5 and fans out on M4 and
+# M6 there, and the repeaters of the long north-south nets piled up against a
+# keep-out of eight rows, with their via stacks over that fan-out (run
+# record: the top's route at its cause). A hard placement blockage keeps
+# legalization out too, so repair and hold buffers stay clear as well.
+set keepout_height 4.32
 set keepouts 0
 set row_height [expr {round(0.27 * $dbu)}]
 foreach inst [$block getInsts] {
@@ -251,7 +251,7 @@ global_connect
 # buffer of its own band.
 set tree_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 proc build_test_tree {port} {
-    global block tree_master lanes dbu
+    global block tree_master lanes dbu keepout_height
     set source ""
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         if {[string match ${port}_port_buffer* [[$iterm getInst] getName]]} {
@@ -280,7 +280,7 @@ proc build_test_tree {port} {
             incr x [expr {([$box xMin] + [$box xMax]) / 2}]
         }
         set x [expr {$x / [llength $members]}]
-        set y [expr {[[lindex $lanes $band] yMax] + round(2.16 * $dbu)}]
+        set y [expr {[[lindex $lanes $band] yMax] + round($keepout_height * $dbu)}]
         set buffer [odb::dbInst_create $block $tree_master ${port}_tree$band]
         set net [odb::dbNet_create $block ${port}_band$band]
         [$buffer findITerm A] connect $driver_net

@@ -19,22 +19,19 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.0
 
-# The default draw left one or two gcell edges over by a track in the channel
-# above lane 2, beside the lanes' north pins. Seed 7 routes them without overflow.
-set_global_routing_random -seed 7
+# The stage keeps the router's own draw. ROUTE_SEED draws again, only to show
+# that a clean route does not rest on one draw (run record: the top's route
+# at its cause).
+if {[info exists ::env(ROUTE_SEED)]} {
+    set_global_routing_random -seed $::env(ROUTE_SEED)
+}
 
 # Global route
 file delete $reports/route_congestion.rpt $reports/route_congestion_incremental.rpt
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
-# One gcell edge may be over by one track, before and after the repair. The
-# channel above lane 2, beside the lanes' north pins, holds the register
-# file's table data, its buffers and the statistics read logic. One edge in
-# its west end was over by one track in most layouts of this floorplan, either
-# before or after the repair, and the detailed router routed it clean. The
-# stage fails on a second edge, and detailed routing on any violation.
 set overflow [overflow_count $reports/route_congestion.rpt]
 puts "Global route: $overflow overflowing gcell edges"
-if {$overflow > 1} {
+if {$overflow} {
     error "global route left $overflow overflowing gcell edges"
 }
 
@@ -58,7 +55,7 @@ clear_route_markers
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
 set overflow [overflow_count $reports/route_congestion_incremental.rpt]
 puts "Global route after repair: $overflow overflowing gcell edges"
-if {$overflow > 1} {
+if {$overflow} {
     error "global route after repair left $overflow overflowing gcell edges"
 }
 
