@@ -103,11 +103,12 @@ $(LANE_LAYOUT)/final.gds: $(LANE_LAYOUT)/final.def flow/common/gds_merge.py
 	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 # Picture of the routed lane, registers coloured by bank (0 to 7 in order),
-# then the sample register, error unit, update port, clock tree and hold buffers
+# then the sample register, error unit, update port, clock tree, hold buffers
+# and spare cells
 LAYOUT_PICTURE = klayout -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'lef_files=$(LAYOUT_LEFS)' \
     -r flow/common/layout_picture.py
 LANE_PICTURE_GROUPS := $(foreach bank,0 1 2 3 4 5 6 7,^g_bank\[$(bank)\]) ^u_sample ^u_error ^u_update_port \
-    ^clkbuf ^hold
+    ^clkbuf ^hold ^spare_=ffffff
 
 runs/lane_route.png: $(LANE_LAYOUT)/final.def flow/common/layout_picture.py
 	$(LAYOUT_PICTURE) -rd def_file=$< -rd png_file=$@ -rd width=1200 -rd 'groups=$(LANE_PICTURE_GROUPS)' \
@@ -245,9 +246,9 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(LANE_LAYOUT)/final.gds flow/c
 
 # Picture of the routed top, the lanes grey and the top's cells coloured by
 # unit: statistics, AXI slave and registers, table access, schedules, BIST,
-# clock and reset, the clock tree, and port buffers
+# clock and reset, the clock tree, port buffers and spare cells
 TOP_PICTURE_GROUPS := ^u_lane_statistics ^u_axi_slave|^u_register_file ^u_table_access ^u_step_schedule \
-    ^u_bist_controller|^u_tap_controller ^u_clock_reset ^clock_|^clkbuf ^input|^output
+    ^u_bist_controller|^u_tap_controller ^u_clock_reset ^clock_|^clkbuf ^input|^output ^spare_=ffffff
 
 runs/top_route.png: $(TOP_LAYOUT)/final.def flow/common/layout_picture.py
 	$(LAYOUT_PICTURE) -rd 'lef_files=$(LAYOUT_LEFS) $(abspath $(LANE_VIEWS)/adapt_lane.lef)' -rd def_file=$< -rd png_file=$@ \

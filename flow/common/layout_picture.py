@@ -3,7 +3,8 @@
 #
 # Variables: def_file, lef_files, tech_file (the platform's .lyt), png_file,
 # width in pixels, and groups, regular expressions on instance names separated
-# by spaces, one colour each in order. Macros are grey, other logic cells dark
+# by spaces, one colour each in order, or the colour given after "=" as six
+# hex digits (^spare_=ffffff). Macros are grey, other logic cells dark
 # grey, and fill, decap and tap cells are left out. The supply straps on M5 and
 # M6 are drawn as thin outlines.
 
@@ -13,7 +14,12 @@ import pya
 
 colours = [0xe6194b, 0x3cb44b, 0xffe119, 0x4363d8, 0xf58231, 0x911eb4, 0x46f0f0, 0xf032e6,
            0xbcf60c, 0xfabebe, 0x008080, 0xe6beff, 0x9a6324, 0xfffac8, 0x800000, 0xaaffc3]
-patterns = [re.compile(text) for text in globals().get("groups", "").split()]
+patterns = []
+for index, text in enumerate(globals().get("groups", "").split()):
+    expression, _, colour = text.partition("=")
+    patterns.append(re.compile(expression))
+    if colour:
+        colours[index] = int(colour, 16)
 skipped = re.compile(r"^(FILLER|DECAP|TAPCELL|VIA_)")
 
 technology = pya.Technology()
