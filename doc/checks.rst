@@ -343,6 +343,36 @@ output stays unknown until the pattern has passed through it.
 Neither run has delays, so they prove connectivity, order and the shift path,
 not hold on the chains, which the shift-mode timing of sign-off covers.
 
+Floorplan and scan targets
+--------------------------
+
+``scripts/check_floorplan.tcl`` holds each placed level to its floorplan and
+scan targets (``make check-floorplan`` for the lane, ``make
+check-floorplan-top`` for the top). It knows the spares by name in three
+items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule for the spares
+   * - ``keepout_cells``
+     - a spare inside a macro's halo is an intruder like any other cell, and
+       the line says how many intruders are spares
+   * - ``spare_clusters``
+     - every placed cell outside the top's port margins lies within 25 um
+       (Manhattan) of a cluster centre, the mean of that cluster's
+       ``spare_cNN_`` cells, and the level has at least one cluster
+   * - ``scan_chains``, ``scan_cover``
+     - no spare flop is on a chain, traced as in the scan shift check
+
+Fill, decap and tap cells are left out of the cluster item, and so are the
+port margins beside the lanes, which hold only port buffers and taps. The
+line gives the worst distance with its cell and cluster. On the development
+layouts the lane reads 24.91 um in 16 clusters and the top 23.38 um in 42.
+Both levels' plans place their clusters at most 24 um from any cell, before
+the clusters move off the macros onto free rows.
+
 Four-state simulation
 ---------------------
 
@@ -422,6 +452,10 @@ Bad inputs
        chain's middle flop, ``D`` on the chain and ``QN`` on that flop's
        ``SI``, made by ``make_bad.py spare-on-chain``
      - a spare flop on chain 0
+   * - floorplan (``check_floorplan.tcl``)
+     - the placed lane with one macro turned, one sample pin on the east edge
+       and spare cluster ``c00`` removed, made by ``scripts/spoil_def.py``
+     - 15 clusters, cells in the south-west corner about 49 um from a centre
    * - ``four-state``
      - ``tests/cases/checks/four_state_unreset.sv``, a stand-in top whose
        ``axi_bvalid`` comes from a register without reset

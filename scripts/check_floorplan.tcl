@@ -23,6 +23,7 @@ proc judge {name ok detail} {
 # which keeps their pins on the top's tracks.
 set chain_limit 1200
 set pin_sides {smp_* west upd_* east * north}
+set spare_reach 25.0
 switch $design {
     adapt_lane {
         set utilisation_range {0.50 0.58}
@@ -182,8 +183,9 @@ foreach macro $macros {
         }
     }
 }
+set spare_intruders [lsearch -all -inline -glob $intruders spare_*]
 judge keepout_cells [expr {[llength $intruders] == 0}] \
-    "[llength $intruders] cells within ${halo_x} x ${halo_y} um of a macro [lrange $intruders 0 2]"
+    "[llength $intruders] cells within ${halo_x} x ${halo_y} um of a macro, [llength $spare_intruders] of them spares [lrange $intruders 0 2]"
 if {$design eq "adapt_lane"} {
     judge keepout_pins [expr {[llength $covered] == 0}] "[llength $covered] M5 straps over a macro pin column"
 }
@@ -231,6 +233,86 @@ if {$design eq "adapt_top"} {
     judge margins [expr {[llength $off] == 0}] \
         "[llength $off] lanes outside margins of $least to $most um or off the $grid_x x $grid_y um grid [lrange $off 0 1]"
 }
+
+# Spare clusters
+# Every placed cell lies within reach of a cluster centre, the mean of the
+# cluster's spares, so that a later metal-only change finds spares nearby.
+# Fill and taps are left out, and so are the top's port margins, which hold
+# only port buffers and taps.
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(c\d+)_} [$inst getName] -> cluster]} {
+        lassign [centre_of $inst] x y
+        if {![dict exists $clusters $cluster]} {
+            dict set clusters $cluster {0.0 0.0 0}
+        }
+        lassign [dict get $clusters $cluster] sum_x sum_y count
+        dict set clusters $cluster [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+    }
+}
+set centres {}
+dict for {cluster sums} $clusters {
+    lassign $sums sum_x sum_y count
+    lappend centres $cluster [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+set margins {}
+if {$design eq "adapt_top"} {
+    foreach macro $macros {
+        set box [$macro getBBox]
+        lappend margins [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]] \
+            [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
+    }
+}
+set worst -1.0
+set worst_cell ""
+set beyond 0
+set reached 0
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type in {BLOCK CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} {
+        continue
+    }
+    lassign [centre_of $inst] x y
+    set in_margin 0
+    foreach margin $margins {
+        lassign $margin x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set in_margin 1
+            break
+        }
+    }
+    if {$in_margin} {
+        continue
+    }
+    set nearest ""
+    foreach {cluster cx cy} $centres {
+        set distance [expr {(abs($x - $cx) + abs($y - $cy)) / $dbu}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set nearest_cluster $cluster
+        }
+    }
+    incr reached
+    if {$nearest eq ""} {
+        continue
+    }
+    if {$nearest > $spare_reach} {
+        incr beyond
+    }
+    if {$nearest > $worst} {
+        set worst $nearest
+        set worst_cell [format "%s at (%.2f, %.2f) um from %s" [$inst getName] [expr {$x / $dbu}] \
+            [expr {$y / $dbu}] $nearest_cluster]
+    }
+}
+judge spare_clusters [expr {[dict size $clusters] > 0 && $beyond == 0}] \
+    [expr {[dict size $clusters] == 0 ? "no spare cluster" : [format \
+        "%d clusters, worst %.2f um (%s), %d of %d cells beyond %.0f um Manhattan" [dict size $clusters] \
+        $worst $worst_cell $beyond $reached $spare_reach]}]
 
 # Pins: side by prefix, layers within the limits, update slots north to south
 proc side_of {box die} {
@@ -355,16 +437,23 @@ foreach net [$block getNets] {
 }
 judge supply_wires [expr {$high_wires == 0}] "$high_wires supply shapes above $supply_layer"
 
-# Scan chains, traced from each scan input through SI and QN to its scan output
+# Scan chains, traced from each scan input through SI and QN to its scan output.
+# Spare flops belong on no chain. A chain that reaches one on its SI, or ends
+# on its D, fails, and the trace goes on through the spare.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops [$master isSequential]
+    } elseif {[string match SDFH* [$master getName]]} {
         incr scan_flops
     }
 }
 set chained 0
 set lengths {}
 set chain_faults {}
+set spares_on_chains 0
 foreach chain $chains {
     set port_in [$block findBTerm "scan_in\[$chain\]"]
     set port_out [$block findBTerm "scan_out\[$chain\]"]
@@ -374,8 +463,9 @@ foreach chain $chains {
     }
     set net [$port_in getNet]
     set length 0
+    set passed_spares 0
     set ended 0
-    while {$length <= $scan_flops} {
+    while {$length + $passed_spares <= $scan_flops + $spare_flops} {
         if {[$port_out getNet] eq $net} {
             set ended 1
             break
@@ -383,6 +473,8 @@ foreach chain $chains {
         # The next flop's scan input, directly or behind buffers that repair put in
         # or a test_mode gate
         set next ""
+        set spare ""
+        set spare_pin ""
         set nets [list $net]
         while {[llength $nets] && $next eq ""} {
             set nets [lassign $nets current]
@@ -394,17 +486,34 @@ foreach chain $chains {
                 if {![$iterm isInputSignal]} {
                     continue
                 }
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    set next [[$iterm getInst] findITerm QN]
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential] && $pin in {SI D}} {
+                    set spare $inst
+                    set spare_pin $pin
+                    if {$pin eq "SI"} {
+                        set next [$inst findITerm QN]
+                    }
+                } elseif {$pin eq "SI"} {
+                    set next [$inst findITerm QN]
                 } elseif {[passes $iterm]} {
-                    lappend nets [[[$iterm getInst] findITerm Y] getNet]
+                    lappend nets [[$inst findITerm Y] getNet]
                 }
             }
         }
-        if {$ended || $next eq ""} {
+        if {$ended} {
             break
         }
-        incr length
+        if {$spare ne "" && ($next eq "" || $spare_pin eq "SI")} {
+            lappend chain_faults "chain $chain passes spare flop [$spare getName] after $length flops"
+            incr spares_on_chains
+            incr passed_spares
+            set next [$spare findITerm QN]
+        } elseif {$next eq ""} {
+            break
+        } else {
+            incr length
+        }
         set net [$next getNet]
     }
     if {!$ended} {
@@ -414,7 +523,8 @@ foreach chain $chains {
     incr chained $length
 }
 judge scan_chains [expr {[llength $chain_faults] == 0}] "[llength $chains] chains, lengths $lengths [lrange $chain_faults 0 1]"
-judge scan_cover [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops in chains"
+judge scan_cover [expr {$chained == $scan_flops && $scan_flops > 0 && $spares_on_chains == 0}] \
+    "$chained of $scan_flops scan flops in chains, $spares_on_chains of $spare_flops spare flops on a chain"
 set longest [tcl::mathfunc::max 0 {*}$lengths]
 judge scan_length [expr {$longest <= $chain_limit}] "longest chain $longest, limit $chain_limit"
 

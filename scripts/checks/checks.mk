@@ -175,6 +175,7 @@ bad_verdict_flat-timing = flat-timing SS func: setup WNS -[0-9.]+ ps
 bad_verdict_ir-clock = ir-clock (lane|top) buffers \(.*\) at 1x: [0-9.]+% of
 bad_verdict_scan-shift = scan-shift adapt_lane: chain [0-9]+: (no shifted pattern|pattern after)
 bad_verdict_scan-shift-spare = scan-shift adapt_lane: chain [0-9]+: spare flop [^ ]+ on the chain
+bad_verdict_floorplan = spare_clusters: [0-9]+ clusters, worst [0-9.]+ um
 bad_verdict_four-state = four-state: control outputs unknown in [0-9]+ of
 bad_verdict_views = views: adapt_lane FF: [0-9]+ arcs, most optimistic
 bad_verdict_release-layouts = release layout build/layout/adapt_lane/final.def: [0-9a-f]+, the release has
@@ -209,6 +210,12 @@ bad_scan_shift = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/sca
 bad_scan_spare = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/scan/adapt_lane_spare.v \
     --layout $(CHECK_LAYOUT) --out $(BAD)/scan-spare --jobs $(CHECK_THREADS)
 
+# The placed lane with one macro turned, one sample pin moved east and its
+# first spare cluster removed, as check-floorplan spoils it
+bad_floorplan = ( python3 scripts/spoil_def.py $(CHECK_LAYOUT)/adapt_lane/place.def $(BAD)/floorplan/adapt_lane.def \
+    && DESIGN=adapt_lane DEF=$(BAD)/floorplan/adapt_lane.def REPORTS=$(CHECK_LAYOUT)/adapt_lane/reports \
+        openroad -threads $(CHECK_THREADS) -no_init -exit scripts/check_floorplan.tcl )
+
 # The lane's slow view given as its fast one, as a session with both corners
 # loaded writes it, against the lane's own fast slacks. The fast conditions
 # and those slacks are made here as check-views makes them, in the bad folder.
@@ -242,6 +249,8 @@ checks-bad:
 	python3 $(CHECKS)/make_bad.py spare-on-chain $(CHECK_LAYOUT)/adapt_lane/final.v $(BAD)/scan/adapt_lane_spare.v \
 	    || status=1; \
 	$(call expect_failure,$(bad_scan_spare),scan-shift-spare); \
+	mkdir -p $(BAD)/floorplan; \
+	$(call expect_failure,$(bad_floorplan),floorplan); \
 	$(call expect_failure,python3 $(CHECKS)/four_state.py --simulate "$(SIMULATE)" \
 	    --files $(CHECK_CASES)/four_state_unreset.sv --out $(BAD)/four-state,four-state); \
 	$(call expect_failure,$(bad_views),views); \
