@@ -218,8 +218,8 @@ Test
 Every functional flop is replaced by a scan flop after the floorplan, and the
 chains are stitched by location after global placement: four per lane and six
 in the top, each at most about 1,200 flops. Reset synchronizers, crossing
-synchronizers, the TAP and the clock gates are not scanned, and no chain ends
-on a synchronizer's first stage. Memory BIST runs March C- on all macros at
+synchronizers, the TAP, the clock gates and the spare flops are not scanned,
+and no chain ends on a synchronizer's first stage. Memory BIST runs March C- on all macros at
 once, from the TAP or from an AXI register.
 
 Size
@@ -242,7 +242,8 @@ Size
      - 64
 
 Instances are counted as placed, after repair and clock tree, without fill,
-tap and decap cells, by ``make count``. The lane came out at its estimate
+tap and decap cells, by ``make count``. The spare cells, about 1% of each
+level, come on top and are counted beside. The lane came out at its estimate
 (17,854 cells synthesized, 23,382 as routed) with ``NUM_BANKS`` at 8, the
 value nearest the plan, so that value stays. Fewer banks would only take the
 count further below the estimate, and would miss the 32 updates per cycle. The top's own logic did not.
@@ -266,6 +267,13 @@ lane's whole sign-off run, the lane's routing and the top's placement and
 clock tree called for no further change. From here
 on, an RTL change needs a reason from a report, a review or a failing test.
 
+Release 1.4 takes one change into the sources, the zero-error rule of the
+error unit (``lane_error_context``), which release 1.3 had made as a signed-off
+ECO on release 1.2's layout (runs/release_1_3_eco.rst). Its patches were applied
+to the RTL, the testbench and the model as they stood, and the model wrote the
+vectors again. The rule needed a new layout to come into the base from which
+later ECOs start, and nothing else in the RTL changed.
+
 .. list-table:: Outlines at the freeze
    :header-rows: 1
 
@@ -282,18 +290,23 @@ on, an RTL change needs a reason from a report, a review or a failing test.
 Functional changes after release
 --------------------------------
 
-Release 1.2 is signed off, so a change of function comes as an ECO on its
-routed databases. The frozen RTL, testbench, vectors and flow scripts stay as
-they are, so make rebuilds release 1.2 exactly. The change goes into ``eco/``
-as patches, which make applies to a copy of the sources, and the patched
-model writes that copy's vectors again. The lane's ECO stage
-(``flow/adapt_lane/eco.tcl``) synthesizes the patched RTL, replaces the cones
-of the changed registers on the routed lane, places the new cells in free
-sites with every old cell locked, repairs only new cells and routes the
-touched nets again. Each release level has its own sign-off configuration
-(``signoff/*_eco.toml``) with the same limits, a frozen-layout table against
-release 1.2's lane and goals planned from the cones. The top keeps release
-1.2's layout and reads the ECO lane's views and GDS.
+A released layout is changed in function by an ECO on its routed databases.
+The released RTL, testbench, vectors and flow scripts stay as they are, so
+make rebuilds the release exactly, and ``runs/release_1_4_layouts.sha256``
+holds the digests of both levels' final DEFs, which the ECO checks first.
+The change goes into ``eco/`` as patches, which make applies to a copy of
+the sources, and the patched model writes that copy's vectors again. The
+lane's ECO stage (``flow/adapt_lane/eco.tcl``) synthesizes the patched RTL,
+replaces the cones of the changed registers on the routed lane, places the
+new cells in free sites with every old cell locked, repairs only new cells
+and routes the touched nets again. Each level has its own sign-off
+configuration (``signoff/*_eco.toml``) with the same limits, a frozen-layout
+table against the released lane and goals planned from the cones, which the
+change brings with it. The top keeps the released layout and reads the ECO
+lane's views and GDS.
 
-Release 1.3 is the first such change, the zero-error rule of the error unit
-(runs/release_1_3_eco.rst).
+Release 1.3 was the first such change, the zero-error rule of the error unit
+(runs/release_1_3_eco.rst), and release 1.4 took it into the sources. Release
+1.4 carries spare cells in both levels (:doc:`floorplan`, spare cells), so
+the next change can be made in the metal layers alone, with the base layers
+kept.
