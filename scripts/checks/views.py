@@ -9,6 +9,7 @@ is optimistic where its slack is larger.
 usage: views.py LEVEL CORNER LEVEL_SLACKS VIEW_SLACKS
 """
 
+import os
 import sys
 
 OPTIMISTIC_PS = 3.0
@@ -18,6 +19,8 @@ ARCS = ("setup rise", "setup fall", "hold rise", "hold fall")
 
 def read(path):
     slacks = {}
+    if not os.path.isfile(path):
+        sys.exit(f"FAIL views: no slacks file {path}")
     with open(path) as stream:
         for line in stream:
             if line.startswith("#") or not line.strip():
