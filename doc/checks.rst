@@ -46,8 +46,8 @@ includes. Outputs and logs go to ``build/checks`` (``CHECK_OUT``).
    * - ``check-views``
      - every input and output arc of the lane's and the top's timing views
        against the level's own netlist and SPEF
-     - a view at most 3 ps optimistic and 10 ps pessimistic on any arc, at SS
-       and FF
+     - a view at most 3 ps optimistic and 10 ps pessimistic on any arc, at SS,
+       FF and TT
      - routed netlists and SPEF of both levels, the lane's views and the
        hand-off views
    * - ``ir-clock``
@@ -241,7 +241,7 @@ Timing views
 ------------
 
 ``make check-views`` compares each level's timing view with the level
-itself, arc by arc, at SS and at FF. ``view_conditions.tcl`` first reads the
+itself, arc by arc, at SS, FF and TT. ``view_conditions.tcl`` first reads the
 routed top on the lane's views and writes, for each of the eight lane
 instances, the slew at its clock pin, the slew at each input and the load on
 each output, and for the top the slews that its constraints' ``BUFx4``
@@ -271,6 +271,15 @@ the level timed in sign-off's timer the top's SS view read four AXI
 read-address hold arcs up to 17.4 ps pessimistic (runs/view_accuracy.rst). The
 bad input is the lane's SS view offered as its FF view, the error that writing
 a view with both corners loaded makes.
+
+The typical views are compared as the others, with the same limits. The
+lane's flow writes ``adapt_lane_tt.lib`` beside its SS and FF views, and the
+hand-off has a TT view of each level, so every view has its three corners.
+The conditions at TT come from the sign-off run's ``TT.spef`` of the top
+where the run has one. Without it, they come from the layout's final netlist
+and SPEF, and a ``NOTE`` line says so. The corners run one after another, one
+session at a time, so that the check keeps to ``CHECK_THREADS``
+(``VIEW_CORNERS`` picks fewer corners).
 
 Clock buffer drop
 -----------------

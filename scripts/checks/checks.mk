@@ -72,9 +72,14 @@ view_corner = ( status=0; \
     $(call view_compare,adapt_lane,$(1),handoff) || status=1; \
     $(call view_compare,adapt_top,$(1),handoff) || status=1; \
     exit $$status )
-check_views = ( status=0; $(call view_corner,ss) > $(VIEWS_OUT)/ss.out 2>&1 & \
-    $(call view_corner,ff) > $(VIEWS_OUT)/ff.out 2>&1 || status=1; wait $$! || status=1; \
-    cat $(VIEWS_OUT)/ss.out $(VIEWS_OUT)/ff.out; exit $$status )
+# The corners run one after another, so that the sessions keep to
+# CHECK_THREADS.
+VIEW_CORNERS ?= ss ff tt
+check_views = ( status=0; \
+    for corner in $(VIEW_CORNERS); do \
+        $(call view_corner,$${corner}) > $(VIEWS_OUT)/$$corner.out 2>&1 || status=1; \
+        cat $(VIEWS_OUT)/$$corner.out; \
+    done; exit $$status )
 check_ir_clock = python3 $(CHECKS)/ir_clock.py --layout $(CHECK_LAYOUT) --lane-ir $(CHECK_SIGNOFF)/adapt_lane/ir --top-ir $(CHECK_SIGNOFF)/adapt_top/ir
 # Verilator turns the top with its eight lanes into 640 MB of C++, about an
 # hour to compile on three threads, so the top's chains run in the simulator.

@@ -5,10 +5,13 @@ source flow/common/arrival.tcl
 # One corner a session. With several loaded, a generated clock takes the slow
 # corner's latency up to its clock gate at the fast corner too, which put
 # cfg_clk 200 ps late at FF across the hierarchy.
+# The timing checks run at SS and FF, and the views' comparison at TT too
+# (check_corners, set before this file is read).
 proc check_corner {} {
     set corner [string tolower [env_or CHECK_CORNER ss]]
-    if {$corner ni {ss ff}} {
-        fail "CHECK_CORNER is $corner, not ss or ff"
+    set allowed [expr {[info exists ::check_corners] ? $::check_corners : {ss ff}}]
+    if {$corner ni $allowed} {
+        fail "CHECK_CORNER is $corner, not [join $allowed " or "]"
     }
     return $corner
 }
@@ -53,15 +56,20 @@ proc fail {message} {
 }
 
 # Routed views of a level: the netlist and the session's corner's SPEF, taken
-# from the sign-off run when it has both corners, else from the layout flow.
-# Returns an empty list when the level is not routed.
+# from the sign-off run when it has both corners and the session's own, else
+# from the layout flow. Returns an empty list when the level is not routed.
 proc routed_views {level} {
     set signoff_out [env_path SIGNOFF_FULL]/$level
     set layout_out [env_path LAYOUT_DIR]/$level
     set netlist $signoff_out/layout/final.v
+    set corner [string toupper [check_corner]]
     if {[file exists $netlist] && [file exists $signoff_out/parasitics/SS.spef] \
             && [file exists $signoff_out/parasitics/FF.spef]} {
-        return [list $netlist $signoff_out/parasitics/[string toupper [check_corner]].spef "sign-off run $signoff_out"]
+        if {[file exists $signoff_out/parasitics/$corner.spef]} {
+            return [list $netlist $signoff_out/parasitics/$corner.spef "sign-off run $signoff_out"]
+        }
+        puts "NOTE $::check: $level $corner: the sign-off run $signoff_out has no $corner parasitics,\
+            so the layout's final netlist and SPEF are read"
     }
     set netlist $layout_out/final.v
     set spef $layout_out/final.spef

@@ -2,6 +2,7 @@
 # or through its timing view (VIEW_SIDE=view), under the same port conditions
 
 set check views
+set check_corners {ss ff tt}
 source scripts/checks/flat_design.tcl
 set level [env_or VIEW_LEVEL adapt_lane]
 set side [env_or VIEW_SIDE level]

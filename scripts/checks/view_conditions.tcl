@@ -3,6 +3,7 @@
 # for the top the slews that the top's own constraints give its ports
 
 set check views
+set check_corners {ss ff tt}
 source scripts/checks/flat_design.tcl
 set corner [check_corner]
 set out [env_path CHECK_OUT]
