@@ -87,11 +87,11 @@ without them fails.
      - Default
      - Holds
    * - ``CHECK_LAYOUT``
-     - ``build/eco/layout``
+     - ``build/layout``
      - ``adapt_lane`` and ``adapt_top``, each with its final DEF, netlist,
        SPEF, GDS and ``views``, and the lane's ``place.log`` with its chains
    * - ``CHECK_SIGNOFF``
-     - ``build/eco/signoff``
+     - ``build/signoff-full``
      - sign-off runs of ``adapt_lane`` and ``adapt_top``
    * - ``HANDOFF_DIR``
      - the folder that ``make handoff`` writes
@@ -100,9 +100,9 @@ without them fails.
      - ``build/checks``
      - outputs and logs of every check
 
-The defaults are those of release 1.3, in which the lane's ECO sits under the
-unchanged release 1.2 top. Release 1.2 is checked with
-``CHECK_LAYOUT=build/layout CHECK_SIGNOFF=build/signoff-full``.
+The defaults are the layouts and sign-off runs that make builds from the RTL.
+An ECO's layouts are checked with ``CHECK_LAYOUT=build/eco/layout
+CHECK_SIGNOFF=build/eco/signoff``.
 
 Instance count
 --------------
@@ -125,12 +125,14 @@ apart and must match the plan exactly. The estimates stand in one table,
      - 8 ``fakeregfile_64x64``
      - counted in
    * - ``adapt_top``
-     - 12,000
+     - 36,000
      - 8 ``adapt_lane``
      - counted apart
 
-At the top, a port buffer is a buffer that sits alone on a net with a top
-port, and it is reported beside the count rather than in it. The ratio of the
+The top's own logic was planned at 12,000 and corrected to 36,000 after its
+first synthesis and placement. At the top, a port buffer is a buffer that sits
+alone on a net with a top port, and it is reported beside the count rather
+than in it. The ratio of the
 count to the estimate must lie within the tolerance column (25%). When a level
 stays outside it, the estimate in the table is corrected from the plan, never
 the design padded or cut to fit. A last ``NOTE`` line sums all levels (eight
