@@ -130,7 +130,8 @@ bench-top:
 
 # The 4-bank build of the testbench, which sign-off's bench can't make because
 # it takes no parameter or define. It runs the forwarding case of two groups in
-# one bank.
+# one bank. The testbench's default vector folder is release 1.3's patched
+# copy, so every run names tests/cases.
 BANKS4 := build/bench-banks4
 KIT_SEQUENTIAL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -138,7 +139,7 @@ bench-banks4:
 	mkdir -p $(BANKS4)
 	printf '%s\n' $(KIT_SEQUENTIAL) $(call source_files,$(TOP_SOURCES)) \
 	    sim/macro_fault_pkg.sv sim/fakeregfile_128x64.sv tb/adapt_tb.sv > $(BANKS4)/files.txt
-	$(call simulate_bench,$(BANKS4)/files.txt,ADAPT_NUM_BANKS=4,+test=forwarding4 +period_ns=0.941) \
+	$(call simulate_bench,$(BANKS4)/files.txt,ADAPT_NUM_BANKS=4,+test=forwarding4 +period_ns=0.941 +cases=tests/cases) \
 	    > $(BANKS4)/forwarding4.log 2>&1 || { tail -20 $(BANKS4)/forwarding4.log; exit 1; }
 	tail -1 $(BANKS4)/forwarding4.log | grep -qx 'BENCH PASS' || { tail -20 $(BANKS4)/forwarding4.log; exit 1; }
 	tail -3 $(BANKS4)/forwarding4.log
