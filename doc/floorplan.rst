@@ -390,12 +390,18 @@ channels or the control blocks in the strip, they lengthened the AXI read and
 BIST status paths by 40 to 290 ps, and the buses from the strip to the lanes
 overflowed global routing (see the top's routing record).
 
-The lowest eight rows (2.16 um) of each channel over a lane's north signal
-pins, from 2 um west of the first to 2 um east of the last, carry a hard
-placement blockage, and so do the same rows of the strip over lane 0. Every
-wire to those 206 pins drops from M7 to M5 there and fans out on M4 and M6.
-With cells in those rows, whether logic or repair buffers, detailed routing
-stalled in that spot.
+The lower half of each channel over a lane's north signal pins, 16 rows
+(4.32 um) from 2 um west of the first pin to 2 um east of the last, carries a
+hard placement blockage, and so do the same rows of the strip over lane 0.
+Every wire to those 206 pins drops from M7 to M5 there and fans out on M4 and
+M6. With cells in those rows, whether logic or repair buffers, detailed
+routing stalled in that spot. Releases 1.0 to 1.3 kept eight rows clear. The
+repeaters of the long north-south nets (table write data, the AXI read
+selects, the BIST status and controls) then piled up against that keep-out,
+180 of them in 10 um at the west end of the channel above lane 2, and global
+routing needed a chosen seed there. With 16 rows the first global route
+overflows 22% less and the die area over what detailed routing can fill
+drops from 3.2% to 1.8% (run record: the top's route at its cause).
 
 The margins beside the lanes hold the port buffers and taps alone. They are
 one exclusive region, whose members are the fixed cells already standing
@@ -617,6 +623,167 @@ The top's registers ended 34 ps after the lanes' mean, a little under the
 
 ``tck`` has its own small tree from its pin.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later functional change can be made
+in the metal layers alone, with every cell where it stands. They serve no
+function until such a change connects them. About 1% of each level's placed
+instances is kept in spares, in clusters close enough to every cell that a
+changed net stays short.
+
+.. list-table:: Spare cells in release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - instances as placed, without spares (``make count``)
+     - 25,340
+     - 42,921, plus 8,005 port buffers
+   * - clusters (dense)
+     - 16 (10)
+     - 42 (10)
+   * - spares
+     - 252 (0.99%)
+     - 418 (0.97%)
+   * - tie cells
+     - 42
+     - 84
+   * - cluster grid
+     - 8 x 2 over the core
+     - 5 along each channel, 7 along the strip
+   * - farthest cell from a cluster centre, by the grid
+     - 23.6 um
+     - 22.2 um in a channel, 23.6 um in the strip
+
+The lane's grid pitch is 21.3 um by 25.9 um, so a cell is at most 10.7 um
+and 13.0 um from its cluster's point. The top's channels are 8.64 um tall
+and 179.3 um wide, so five clusters a channel leave at most 17.9 um and
+4.3 um, and the 21.6 um strip needs seven. The port buffers in the margins
+beside the lanes are the exception, up to about 40 um from a channel's
+cluster, because the margins hold the port buffers alone. The floorplan
+check (``make check-floorplan``) measures the distance on the placed
+layout. Counts come from the final layouts of the release run
+(runs/release_1_4_signoff.rst) and the placement stage's ``place_spares.rpt``.
+
+Mix
+~~~
+
+A cluster holds one of two mixes. The cluster nearest the centre of an
+error unit, a bank arbiter or a bank's read-modify-write stage (the
+``lane_update_stage``) takes the dense mix in the lane, and the cluster
+nearest the AXI slave, the table access unit or a lane's statistics takes it
+in the top. The centres come from the units' registers, because only
+registers keep their hierarchical names after synthesis.
+
+.. list-table:: Cells per cluster
+   :header-rows: 1
+
+   * - Cell
+     - Lane, base
+     - Lane, dense
+     - Top, base
+     - Top, dense
+   * - ``INVx2``
+     - 2
+     - 3
+     - 1
+     - 2
+   * - ``BUFx4``
+     - 1
+     - 2
+     - 1
+     - 1
+   * - ``NAND2x1``
+     - 2
+     - 3
+     - 1
+     - 2
+   * - ``NOR2x1``
+     - 2
+     - 3
+     - 1
+     - 2
+   * - ``AOI22x1``
+     - 1
+     - 2
+     - 1
+     - 1
+   * - ``OAI22x1``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``XOR2x1``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``AO22x1``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``DFFHQNx1``
+     - 1
+     - 2
+     - 1
+     - 2
+   * - total
+     - 12
+     - 18
+     - 9
+     - 13
+
+The kit has no two-input multiplexer, so an ``AO22x1`` with the select on
+one input pair and its inverse, from a spare inverter, on the other stands
+in for one. The gates are LVT, which is faster than the RVT that most of
+the design uses and leaks far less than SLVT. A metal-only change cannot
+swap a spare's Vt, and a spare that ends up on a near-critical path needs
+the speed. The flops are RVT, as the design's own flops are. The SLVT share
+(``make slvt``) counts the spares among the cells.
+
+Connections
+~~~~~~~~~~~
+
+Every gate input is tied low by the cluster's own ``TIELOx1`` cells, one
+for each 16 inputs, and every output is left open. Tied inputs keep the
+gates out of any unknown state, so the four-state check and the power
+analysis see fixed values. Gates, tie cells and tie nets are ``dont_touch``,
+so that no repair resizes, buffers or removes them.
+
+The spare flops are ``DFFHQNx1``. Their clock pins are joined to the
+ungated core clock (``core_clk``) before the clock tree is built, so the tree
+builder balances them with every other register, and a change needs only to
+connect ``D`` and ``QN``. ``D`` is tied low. The flops are left free of
+``dont_touch``, because the tree builder stops on a ``dont_touch`` sink.
+The plain flop has no reset pin. Apart from the reset synchronizers, the
+design resets its registers through their data input, so a spare flop that replaces a reset register takes the
+reset through a spare gate on ``D``. The flops have no scan pins either, and
+they stay off the scan chains. A chain through the spares would change with
+every ECO, and a metal-only change cannot turn a spare into a scan flop, so
+a used spare flop is left unscanned.
+
+Insertion and use
+~~~~~~~~~~~~~~~~~
+
+The placement stage of each level inserts the spares after global placement
+and the scan chains (``flow/common/spares.tcl``). It sets each cluster at its
+grid point, moved to the nearest row where a macro or a lane stands on the
+point, and the detailed placement legalizes the clusters with the rest. The
+names are ``spare_cNN_KIND_I`` for a spare (``spare_c09_nand2_1``),
+``spare_cNN_tie_I`` for a tie cell and ``spare_cNN_low_I`` for its net, so
+the checks and a later change find them by the prefix ``spare_``.
+
+A metal-only change takes the nearest free spare of the kind it needs,
+lifts its ``dont_touch``, disconnects its inputs from the tie net and
+connects them and the output to the changed nets. Only the touched nets are
+routed again, and no cell moves, so the base layers of the released layout
+stay as they are. Sign-off's ``[frozen]`` table then holds the placement and
+the clock tree of the release, since a spare flop's clock pin is already on
+the tree.
+
 Top ECO
 -------
 
@@ -701,9 +868,9 @@ Pictures
 
    The routed lane. Registers are coloured by bank (0 to 7: red, green,
    yellow, blue, orange, purple, cyan, magenta), then the sample register
-   (lime), error unit (pink), update port (teal), clock buffers (lavender)
-   and hold buffers (brown). Other logic is dark grey and the macros are light
-   grey.
+   (lime), error unit (pink), update port (teal), clock buffers (lavender),
+   hold buffers (brown) and spare cells (white). Other logic is dark grey and
+   the macros are light grey.
 
 .. figure:: ../runs/top_place.png
 
@@ -716,5 +883,5 @@ Pictures
    dark grey. The top's cells are
    coloured by unit: statistics (red), AXI slave and register file
    (green), table access (yellow), step schedules (blue), BIST and TAP
-   (orange), clock and reset (purple), clock tree (cyan) and port buffers
-   (magenta).
+   (orange), clock and reset (purple), clock tree (cyan), port buffers
+   (magenta) and spare cells (white).
