@@ -122,10 +122,10 @@ early-top: $(TOP_NETLIST)
 
 bench: bench-lane bench-top
 
-bench-lane: $(MACRO_VIEW)
+bench-lane: $(MACRO_VIEW) bench-vectors
 	$(SIGNOFF) signoff/adapt_lane.toml --only $(BENCH_CHECKS) --out build/signoff-bench/adapt_lane
 
-bench-top:
+bench-top: bench-vectors
 	$(SIGNOFF) signoff/adapt_top.toml --only $(BENCH_CHECKS) --out build/signoff-bench/adapt_top
 
 # The 4-bank build of the testbench, which sign-off's bench can't make because
@@ -162,10 +162,10 @@ signoff:
 LANE_FINAL ?= build/layout/adapt_lane/final.gds
 TOP_FINAL ?= build/layout/adapt_top/final.gds
 
-signoff-lane: $(LANE_NETLIST) $(LANE_FINAL) $(MACRO_VIEW)
+signoff-lane: $(LANE_NETLIST) $(LANE_FINAL) $(MACRO_VIEW) bench-vectors
 	$(SIGNOFF) signoff/adapt_lane.toml $(SIGNOFF_RECORD) --out build/signoff-full/adapt_lane
 
-signoff-top: $(TOP_NETLIST) $(TOP_FINAL)
+signoff-top: $(TOP_NETLIST) $(TOP_FINAL) bench-vectors
 	$(SIGNOFF) signoff/adapt_top.toml $(SIGNOFF_RECORD) --out build/signoff-full/adapt_top
 
 # Whole runs after a lane ECO, on the ECO's lane and the released top

@@ -56,17 +56,17 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=virus +cases=tests/cases",
-      "+test=forwarding +cases=tests/cases",
-      "+test=random +seed=1 +cases=tests/cases",
-      "+test=random +seed=2 +cases=tests/cases",
-      "+test=spans +cases=tests/cases",
-      "+test=table +cases=tests/cases",
-      "+test=resets +cases=tests/cases",
-      "+test=bist +cases=tests/cases",
-      "+test=tap +cases=tests/cases",
-      "+test=registers +cases=tests/cases",
-      "+test=zero_error +cases=tests/cases"
+      "+test=virus",
+      "+test=forwarding",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=spans",
+      "+test=table",
+      "+test=resets",
+      "+test=bist",
+      "+test=tap",
+      "+test=registers",
+      "+test=zero_error"
     ]
   },
   "spec": "doc/interface.rst",

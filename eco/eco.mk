@@ -16,7 +16,22 @@ ECO_NEW_CASES :=
 ECO_REGISTERS :=
 -include eco/change.mk
 
-.PHONY: eco-src
+# Vectors of the testbench
+# The released testbench reads its vectors from the patched copy's folder
+# unless a run names +cases=, and sign-off's virus run, which the limits name,
+# can't. With no change in eco/ that folder is a link to tests/cases.
+BENCH_VECTORS := $(ECO_SRC)/tests/cases
+
+.PHONY: eco-src bench-vectors
+
+bench-vectors:
+ifeq ($(ECO_PATCHES),)
+	rm -rf $(BENCH_VECTORS)
+	mkdir -p $(dir $(BENCH_VECTORS))
+	ln -s $(abspath tests/cases) $(BENCH_VECTORS)
+else
+	$(MAKE) eco-src
+endif
 
 eco-src: $(ECO_SRC)/applied
 

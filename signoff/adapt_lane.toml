@@ -71,6 +71,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # Power from the virus traffic alone, after the table loads
 [power]
-workload = "+test=virus +cases=tests/cases"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"

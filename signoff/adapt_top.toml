@@ -85,7 +85,6 @@ reason = "fail bits held while done is high, captured by the TAP only behind the
 
 # Power from the virus traffic alone, after the table loads
 [power]
-workload = "+test=virus +cases=tests/cases"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 sources.VDD = [["M9", 17.140, 17.400], ["M9", 17.140, 21.400], ["M9", 17.140, 25.400], ["M9", 17.140, 29.400], ["M9", 7.140, 17.400], ["M9", 7.140, 21.400], ["M9", 7.140, 25.400], ["M9", 7.140, 29.400], ["M9", 17.140, 117.400], ["M9", 17.140, 121.400], ["M9", 17.140, 125.400], ["M9", 17.140, 129.400], ["M9", 7.140, 117.400], ["M9", 7.140, 121.400], ["M9", 7.140, 125.400], ["M9", 7.140, 129.400], ["M9", 17.140, 217.400], ["M9", 17.140, 221.400], ["M9", 17.140, 225.400], ["M9", 17.140, 229.400], ["M9", 7.140, 217.400], ["M9", 7.140, 221.400], ["M9", 7.140, 225.400], ["M9", 7.140, 229.400], ["M9", 17.140, 317.400], ["M9", 17.140, 321.400], ["M9", 17.140, 325.400], ["M9", 17.140, 329.400], ["M9", 7.140, 317.400], ["M9", 7.140, 321.400], ["M9", 7.140, 325.400], ["M9", 7.140, 329.400], ["M9", 17.140, 417.400], ["M9", 17.140, 421.400], ["M9", 17.140, 425.400], ["M9", 17.140, 429.400], ["M9", 7.140, 417.400], ["M9", 7.140, 421.400], ["M9", 7.140, 425.400], ["M9", 7.140, 429.400], ["M9", 67.140, 67.400], ["M9", 67.140, 71.400], ["M9", 67.140, 75.400], ["M9", 67.140, 79.400], ["M9", 57.140, 67.400], ["M9", 57.140, 71.400], ["M9", 57.140, 75.400], ["M9", 57.140, 79.400], ["M9", 67.140, 167.400], ["M9", 67.140, 171.400], ["M9", 67.140, 175.400], ["M9", 67.140, 179.400], ["M9", 57.140, 167.400], ["M9", 57.140, 171.400], ["M9", 57.140, 175.400], ["M9", 57.140, 179.400], ["M9", 67.140, 267.400], ["M9", 67.140, 271.400], ["M9", 67.140, 275.400], ["M9", 67.140, 279.400], ["M9", 57.140, 267.400], ["M9", 57.140, 271.400], ["M9", 57.140, 275.400], ["M9", 57.140, 279.400], ["M9", 67.140, 367.400], ["M9", 67.140, 371.400], ["M9", 67.140, 375.400], ["M9", 67.140, 379.400], ["M9", 57.140, 367.400], ["M9", 57.140, 371.400], ["M9", 57.140, 375.400], ["M9", 57.140, 379.400], ["M9", 67.140, 467.400], ["M9", 67.140, 471.400], ["M9", 67.140, 475.400], ["M9", 67.140, 479.400], ["M9", 57.140, 467.400], ["M9", 57.140, 471.400], ["M9", 57.140, 475.400], ["M9", 57.140, 479.400], ["M9", 117.140, 17.400], ["M9", 117.140, 21.400], ["M9", 117.140, 25.400], ["M9", 117.140, 29.400], ["M9", 107.140, 17.400], ["M9", 107.140, 21.400], ["M9", 107.140, 25.400], ["M9", 107.140, 29.400], ["M9", 117.140, 117.400], ["M9", 117.140, 121.400], ["M9", 117.140, 125.400], ["M9", 117.140, 129.400], ["M9", 107.140, 117.400], ["M9", 107.140, 121.400], ["M9", 107.140, 125.400], ["M9", 107.140, 129.400], ["M9", 117.140, 217.400], ["M9", 117.140, 221.400], ["M9", 117.140, 225.400], ["M9", 117.140, 229.400], ["M9", 107.140, 217.400], ["M9", 107.140, 221.400], ["M9", 107.140, 225.400], ["M9", 107.140, 229.400], ["M9", 117.140, 317.400], ["M9", 117.140, 321.400], ["M9", 117.140, 325.400], ["M9", 117.140, 329.400], ["M9", 107.140, 317.400], ["M9", 107.140, 321.400], ["M9", 107.140, 325.400], ["M9", 107.140, 329.400], ["M9", 117.140, 417.400], ["M9", 117.140, 421.400], ["M9", 117.140, 425.400], ["M9", 117.140, 429.400], ["M9", 107.140, 417.400], ["M9", 107.140, 421.400], ["M9", 107.140, 425.400], ["M9", 107.140, 429.400], ["M9", 167.140, 67.400], ["M9", 167.140, 71.400], ["M9", 167.140, 75.400], ["M9", 167.140, 79.400], ["M9", 157.140, 67.400], ["M9", 157.140, 71.400], ["M9", 157.140, 75.400], ["M9", 157.140, 79.400], ["M9", 167.140, 167.400], ["M9", 167.140, 171.400], ["M9", 167.140, 175.400], ["M9", 167.140, 179.400], ["M9", 157.140, 167.400], ["M9", 157.140, 171.400], ["M9", 157.140, 175.400], ["M9", 157.140, 179.400], ["M9", 167.140, 267.400], ["M9", 167.140, 271.400], ["M9", 167.140, 275.400], ["M9", 167.140, 279.400], ["M9", 157.140, 267.400], ["M9", 157.140, 271.400], ["M9", 157.140, 275.400], ["M9", 157.140, 279.400], ["M9", 167.140, 367.400], ["M9", 167.140, 371.400], ["M9", 167.140, 375.400], ["M9", 167.140, 379.400], ["M9", 157.140, 367.400], ["M9", 157.140, 371.400], ["M9", 157.140, 375.400], ["M9", 157.140, 379.400], ["M9", 167.140, 467.400], ["M9", 167.140, 471.400], ["M9", 167.140, 475.400], ["M9", 167.140, 479.400], ["M9", 157.140, 467.400], ["M9", 157.140, 471.400], ["M9", 157.140, 475.400], ["M9", 157.140, 479.400]]
