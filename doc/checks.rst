@@ -498,9 +498,13 @@ lane's edge at a join node and is driven from inside the lane. The spoiled
 copy goes to ``build/checks/bad/flat-spef`` with the record of its inputs,
 where the session looks for its stitched SPEF and takes it as current. Every
 other view comes from the build, so the check fails on its timing verdict and
-not on a missing file. On release 1.2 the stretched net carries bit 0 of
+not on a missing file. A sign-off run that rewrites its parasitics while
+``make checks-bad`` runs makes the session take the new files, stitch them
+again over the spoiled copy and pass, so the target must run while no
+sign-off run is writing. On release 1.2 the stretched net carries bit 0 of
 ``u_lane0``'s table read data, and setup into ``u_table_access.read_data[0]``
-misses by 660.4 ps (630.4 ps on release 1.1).
+misses by 660.4 ps (630.4 ps on release 1.1, 671.1 ps on the development
+layouts of release 1.4).
 
 The bad input of the timing views needs the FF conditions and the lane's own
 FF slacks. ``make checks-bad`` makes both in ``build/checks/bad/views`` with the
