@@ -397,11 +397,14 @@ Every wire to those 206 pins drops from M7 to M5 there and fans out on M4 and
 M6. With cells in those rows, whether logic or repair buffers, detailed
 routing stalled in that spot. Releases 1.0 to 1.3 kept eight rows clear. The
 repeaters of the long north-south nets (table write data, the AXI read
-selects, the BIST status and controls) then piled up against that keep-out,
-180 of them in 10 um at the west end of the channel above lane 2, and global
-routing needed a chosen seed there. With 16 rows the first global route
-overflows 22% less and the die area over what detailed routing can fill
-drops from 3.2% to 1.8% (run record: the top's route at its cause).
+selects, the BIST status and controls) then piled up against that keep-out
+at the west ends of the channels, and releases 1.1 to 1.3 routed it only
+with a chosen seed. With 16 rows the first global route overflows 6% less,
+the congestion rounds end in 9 instead of 25, and the die area over what
+detailed routing can fill drops from 3.2% to 1.7% (run record: the top's
+route at its cause). The repeaters now gather just above the wider
+keep-out, and the west ends of the channels above lanes 2 to 4 are 92 to 94%
+full there, so that spot has little room left for hold buffers or new cells.
 
 The margins beside the lanes hold the port buffers and taps alone. They are
 one exclusive region, whose members are the fixed cells already standing
@@ -653,18 +656,21 @@ changed net stays short.
    * - cluster grid
      - 8 x 2 over the core
      - 5 along each channel, 7 along the strip
-   * - farthest cell from a cluster centre, by the grid
-     - 23.6 um
-     - 22.2 um in a channel, 23.6 um in the strip
+   * - farthest cell from a cluster centre, as placed
+     - 24.9 um
+     - 23.4 um in the channels and the strip
 
 The lane's grid pitch is 21.3 um by 25.9 um, so a cell is at most 10.7 um
 and 13.0 um from its cluster's point. The top's channels are 8.64 um tall
 and 179.3 um wide, so five clusters a channel leave at most 17.9 um and
-4.3 um, and the 21.6 um strip needs seven. The port buffers in the margins
-beside the lanes are the exception, up to about 40 um from a channel's
-cluster, because the margins hold the port buffers alone. The floorplan
-check (``make check-floorplan``) measures the distance on the placed
-layout. Counts come from the final layouts of the release run
+4.3 um, and the 21.6 um strip needs seven. As placed, the lane reaches
+24.9 um (``_32910_`` at the south edge between banks 2 and 3), because the
+points that fall on a south macro move sideways to the nearest row and
+leave a gap of 27.9 um between two clusters. The cells in the margins beside
+the lanes are the exception, port buffers and a few hold buffers, up to
+73 um from a cluster at the south end of lane 7's margin, which has no
+channel below it. The floorplan check (``make check-floorplan``) measures
+the distance on the placed layout and allows 25 um outside the margins. Counts come from the final layouts of the release run
 (runs/release_1_4_signoff.rst) and the placement stage's ``place_spares.rpt``.
 
 Mix
@@ -673,8 +679,8 @@ Mix
 A cluster holds one of two mixes. The cluster nearest the centre of an
 error unit, a bank arbiter or a bank's read-modify-write stage (the
 ``lane_update_stage``) takes the dense mix in the lane, and the cluster
-nearest the AXI slave, the table access unit or a lane's statistics takes it
-in the top. The centres come from the units' registers, because only
+nearest the AXI slave, the register file, the table access unit or a lane's
+statistics takes it in the top. The centres come from the units' registers, because only
 registers keep their hierarchical names after synthesis.
 
 .. list-table:: Cells per cluster
@@ -753,10 +759,17 @@ gates out of any unknown state, so the four-state check and the power
 analysis see fixed values. Gates, tie cells and tie nets are ``dont_touch``,
 so that no repair resizes, buffers or removes them.
 
-The spare flops are ``DFFHQNx1``. Their clock pins are joined to the
-ungated core clock (``core_clk``) before the clock tree is built, so the tree
-builder balances them with every other register, and a change needs only to
-connect ``D`` and ``QN``. ``D`` is tied low. The flops are left free of
+The spare flops are ``DFFHQNx1``. Their clock pins are joined to a clock
+net before the clock tree is built, so the tree builder balances them with
+every other register, and a change needs only to connect ``D`` and ``QN``.
+The first flop of every cluster is on the ungated core clock
+(``core_clk``). In a dense cluster the second takes the clock of most of the
+registers of the unit beside it, counting only clocks from outside the
+unit. In the lane that is ``core_clk`` again. In the top, the clusters
+beside the AXI slave and the register file get a flop on the configuration
+clock (the output of ``u_cfg_gate_slave`` or ``u_cfg_gate_registers``),
+because a configuration register moved onto another clock net would be a
+change of the clock tree, which the frozen layout refuses. ``D`` is tied low. The flops are left free of
 ``dont_touch``, because the tree builder stops on a ``dont_touch`` sink.
 The plain flop has no reset pin. Apart from the reset synchronizers, the
 design resets its registers through their data input, so a spare flop that replaces a reset register takes the
@@ -775,6 +788,14 @@ point, and the detailed placement legalizes the clusters with the rest. The
 names are ``spare_cNN_KIND_I`` for a spare (``spare_c09_nand2_1``),
 ``spare_cNN_tie_I`` for a tie cell and ``spare_cNN_low_I`` for its net, so
 the checks and a later change find them by the prefix ``spare_``.
+
+A cluster serves a change of 12 to 18 gates and one or two flops, and a
+whole level about 250 (lane) or 420 (top) gates. A change the size of release
+1.3's (1,002 gates and 464 repair buffers in the error unit) therefore needs
+a new layout, as release 1.4 is, and the spares are for the small fixes after
+a release. The lane's ECO stage (``flow/adapt_lane/eco.tcl``) still places
+new cells, and the path that maps a change onto spares, with sign-off's
+check that the base layers are kept, comes with the first metal-only change.
 
 A metal-only change takes the nearest free spare of the kind it needs,
 lifts its ``dont_touch``, disconnects its inputs from the tie net and

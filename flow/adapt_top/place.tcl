@@ -309,7 +309,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # the middle of each channel, five to a row, and seven along the middle of
 # the strip, so that every cell of the channels and the strip lies within
 # 24 um of one by Manhattan distance. A cluster beside the AXI slave, the
-# table access unit or the statistics takes the larger mix.
+# register file, the table access unit or the statistics takes the larger mix.
 source flow/common/spares.tcl
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
@@ -338,7 +338,7 @@ set spare_dense {
     {AOI22x1_ASAP7_75t_L 1} {OAI22x1_ASAP7_75t_L 1} {XOR2x1_ASAP7_75t_L 1} {AO22x1_ASAP7_75t_L 1}
     {DFFHQNx1_ASAP7_75t_R 2}
 }
-set spare_units {{^(u_axi_slave)\.} {^(u_table_access)\.} {^(u_lane_statistics\d)\.}}
+set spare_units {{^(u_axi_slave)\.} {^(u_register_file)\.} {^(u_table_access)\.} {^(u_lane_statistics\d)\.}}
 set spares [insert_spares $points $spare_units $spare_base $spare_dense core_clk]
 file mkdir $out/reports
 report_spares $spares $out/reports/place_spares.rpt
