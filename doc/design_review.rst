@@ -303,3 +303,137 @@ the cases that hold.
        and 6 cycles from sample pin to update pin.
      - ``+test=virus``
 
+
+Release 1.4 review
+------------------
+
+Release 1.4 (the zero-error rule taken into the sources, spare cells in both
+levels and the wider pin keep-out over the lanes' north pins) was reviewed
+against the requirements, the specification, the plan and the change, on
+the development layouts of the release. The reviewer measured the clock
+arrivals, cluster distances and channel use on the placed and routed DEFs
+and read the first sign-off runs. The first table holds the faults, the
+second the cases that hold. Its figures come from those layouts, before the
+fixes of S2, which gave two flops of the top a clock of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The released testbench reads its vectors from release 1.3's patched
+       copy (``build/eco/src/tests/cases``) unless a run names ``+cases=``.
+       The first lane sign-off failed the virus, forwarding, random and spans
+       runs on a missing file, and with them power, drop, coverage, mutants
+       and the netlist simulations.
+     - high
+     - The testbench is locked as released, and the limits name the virus
+       run for power, so its plusargs can't change. make links that folder
+       to ``tests/cases`` ahead of every bench and sign-off run when
+       ``eco/`` holds no change (``bench-vectors``).
+     - Sign-off's ``bench``, ``gatesim``, ``power`` and ``ir`` at both levels
+       (runs/release_1_4_signoff.rst), and ``make ci``
+   * - S2
+     - Every spare flop of the top was on ``core_clk``, while the AXI slave
+       (91 registers) and the register file (1,170) run on the configuration
+       clock. A configuration register rebuilt from a spare would need its
+       clock pin moved onto a gated net, a change of the clock tree that the
+       frozen layout refuses, or a hold multiplexer timed at core rate. The
+       register file had no dense cluster.
+     - medium
+     - In a dense cluster the second flop takes the clock that most of the
+       unit's registers take from outside the unit. The register file joined
+       the units with dense clusters. The clusters beside the AXI slave and
+       the register file now hold a flop on each clock.
+     - ``place_spares.rpt`` of the top's placement, and sign-off's
+       ``clocks`` and ``slack`` on the release layouts
+   * - S3
+     - Nothing in the ECO stage maps a change onto spares, and the lane's
+       ECO configuration does not check that the base layers are kept. A
+       change the size of release 1.3's (1,002 gates) is four times the
+       lane's spares.
+     - medium
+     - The plan states a cluster's capacity (12 to 18 gates and one or two
+       flops), that a change of release 1.3's size needs a new layout, and
+       that the spare path of the ECO stage and the base-layer check come
+       with the first metal-only change.
+     - Not covered: no metal-only change has been made yet
+   * - S4
+     - The lane's farthest cell is 24.9 um from a cluster, against the plan's
+       23.6 um by the grid. Points that fall on a south macro move sideways,
+       which leaves a 27.9 um gap between two clusters.
+     - low
+     - The plan gives the measured 24.9 um and its cause. The floorplan check
+       holds every cell within 25 um.
+     - ``make check-floorplan`` (``spare_clusters``)
+   * - S5
+     - Cells in the margins beside the lanes, port buffers and a few hold
+       buffers, are up to 73 um from a cluster (``output7065`` at the south
+       end of lane 7's margin), against the plan's "about 40 um".
+     - low
+     - The plan gives 73 um, and the floorplan check leaves the margins out,
+       which hold no logic that a change would touch.
+     - ``make check-floorplan-top``
+   * - S6
+     - The plan's keep-out paragraph misquoted the route record (22% less
+       overflow for 6%, 1.8% of the die for 1.7%), and said eight rows needed
+       a chosen seed, where all three eight-row draws of release 1.4 reached
+       zero overflow.
+     - low
+     - The paragraph now quotes runs/top_route_cause.rst.
+     - Read against the record
+   * - S7
+     - Net of the blockages, the channels are 54% full in the final layout,
+       and the west ends of the channels above lanes 2 to 4 are 92 to 94%,
+       so that spot has little room for hold buffers or new cells.
+     - low
+     - Recorded in the plan. The top's route stage fails on any overflow,
+       so a change that crowds that spot stops there.
+     - The top's route stage
+   * - S8
+     - The error unit's registers lie at x = 19.9 to 37.1 um, east of the
+       18 um west column whose rails carry three more strap pairs.
+     - low
+     - None in the layout. The drop was measured on the release layouts.
+     - Sign-off's ``ir`` on the lane and ``make ir-clock``
+       (runs/release_1_4_signoff.rst)
+
+.. list-table:: Cases that hold
+   :header-rows: 1
+
+   * - Case
+     - What holds
+     - Covered by
+   * - Spare flops in the lane's tree
+     - The 26 spare flops arrive at 191.8 to 215.9 ps at SS, inside the
+       registers' 190.9 to 217.6 ps.
+     - ``make skew``, sign-off's ``clocks``
+   * - Spare flops in the top's tree
+     - The 52 spare flops arrive at 559.5 to 575.0 ps, within the registers'
+       latest of 575.2 ps.
+     - ``make skew``
+   * - Spares through the flow
+     - All 294 lane and 502 top spare instances, tie cells included, stand in
+       the final DEFs with their masters.
+     - ``make count``
+   * - Tied inputs and four-state
+     - Every spare gate input is on a tie net, the outputs are open, and the
+       flops show only ``CLK`` and ``D`` in the netlist.
+     - ``make four-state``
+   * - Equivalence, LVS and scan
+     - The lane's ``equiv``, ``rtl``, ``lvs`` and ``structure`` pass with the
+       spares. The spare flops have no scan pins and no chain reaches them.
+     - Sign-off, ``make scan-shift``
+   * - Keep-out and test control trees
+     - No spare stands in a blockage. The ``scan_en`` and ``test_mode`` band
+       buffers sit at the keep-out's edge, with no slew or load violation in
+       shift mode.
+     - Sign-off's ``electrical``
+   * - Model and vectors
+     - The model writes all seven vector files byte for byte as committed.
+     - ``python3 model/make_cases.py``
