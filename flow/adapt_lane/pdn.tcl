@@ -115,6 +115,7 @@ foreach rail [dict get $shapes M2] {
 set half_width [expr {round(0.06 * $dbu)}]
 set clearance [expr {round(0.1 * $dbu)}]
 set added 0
+set corner_blockages 0
 dict for {end rails} $row_ends {
     lassign $end end_x direction
     set centers [dict create VDD [expr {$end_x + $direction * round(0.09 * $dbu)}] \
@@ -133,6 +134,8 @@ dict for {end rails} $row_ends {
     if {$taken} {
         continue
     }
+    set covered_y1 $rail_y1
+    set covered_y2 $rail_y2
     foreach name {VDD VSS} {
         set x [dict get $centers $name]
         set swire [lindex [[$block findNet $name] getSWires] 0]
@@ -143,6 +146,8 @@ dict for {end rails} $row_ends {
         }]
         set strap_y1 [tcl::mathfunc::max $rail_y1 [tcl::mathfunc::min {*}[lmap c $crossings {lindex $c 0}]]]
         set strap_y2 [tcl::mathfunc::min $rail_y2 [tcl::mathfunc::max {*}[lmap c $crossings {lindex $c 1}]]]
+        set covered_y1 [expr {max($covered_y1, $strap_y1)}]
+        set covered_y2 [expr {min($covered_y2, $strap_y2)}]
         odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] [expr {$x - $half_width}] $strap_y1 \
             [expr {$x + $half_width}] $strap_y2 STRIPE
         foreach crossing $crossings {
@@ -164,7 +169,18 @@ dict for {end rails} $row_ends {
         }
     }
     incr added
+
+    # The rows that the pair can't reach, above the last M6 straps beside a
+    # north macro, keep their last 2 um free of cells. A leaf clock buffer
+    # there, 4.7 um of rail from the nearest strap, dropped 0.88% on VSS.
+    set end_x2 [expr {$end_x - $direction * round(2.0 * $dbu)}]
+    foreach {low high} [list $rail_y1 $covered_y1 $covered_y2 $rail_y2] {
+        if {$high - $low > round(0.27 * $dbu)} {
+            odb::dbBlockage_create $block [expr {min($end_x, $end_x2)}] $low [expr {max($end_x, $end_x2)}] $high
+            incr corner_blockages
+        }
+    }
 }
-puts "row-end strap pairs: $added of [dict size $row_ends] row ends"
+puts "row-end strap pairs: $added of [dict size $row_ends] row ends, $corner_blockages corner blockages"
 
 save_stage $out pdn
