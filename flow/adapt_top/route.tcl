@@ -47,8 +47,11 @@ report_tns -digits 3 >> $reports/route_global_summary.rpt
 # No repair_design here: the clock stage has repaired the limits, and on
 # these wires it spent over five minutes on buffers against crosstalk, then
 # took them all back for want of room.
+# Setup is repaired to 20 ps. Hold repair and the incremental route that
+# follow move the long AXI read wires, and a margin of 5 ps ended at -28.3 ps
+# on them (run record: the top's route at its cause).
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -setup -setup_margin 20 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 detailed_placement
 clear_route_markers
