@@ -110,5 +110,21 @@ crowded rows. The tightest spot is now at the south edge of lane 1, at
 The two other draws were routed once each, through detailed routing, with
 ``ROUTE_SEED`` set for that run alone. The stage itself sets no seed.
 
+Repair margin
+-------------
+
+Two later changes, the lane's row-end blockages (new lane views) and the
+spare flops on the configuration clock, gave a top whose setup repair on
+the global routes reached +34.3 ps and then fell to -28.3 ps after hold
+repair (4,820 buffers, most on the scan inputs) and the incremental route.
+The stage stopped at its -25 ps gate. The path runs from
+``u_clock_reset.core_reset`` through the AXI read multiplexer to
+``u_axi_slave.axi_rdata[31]``, with two BUFx2 repeaters driving 18 and 19 fF
+at 102 and 111 ps of slew. The setup margin went from 5 to 20 ps, and the same
+clocked database then read +41.2 ps and +6.0 ps of hold after the
+incremental route. Repairing only the failing paths (``-few_cells``) at 5 ps
+read -38.8 ps. The default draw of this layout was not routed again with
+seeds 11 and 23.
+
 Not run: sign-off on the layouts of seeds 11 and 23, and any draw of the
 eight-row keep-out through detailed routing but the default one.
