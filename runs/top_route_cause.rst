@@ -17,12 +17,9 @@ What crowds the channel
 With the eight-row pin keep-out of release 1.3 and the default draw, the
 first global route was 30,354 tracks over, and the router needed 25 extra
 congestion rounds to bring it to zero. Its tightest spot was again at the
-west end of lane 2's north edge:
-
-.. code-block:: text
-
-   Tightest area (21.7, 352.3) (23.9, 354.5) um: 135% of what detailed routing
-   can fill; 3.2% of the die is above 100%.
+west end of lane 2's north edge, the gcell from (21.7, 352.3) to
+(23.9, 354.5) um, at 135% of what detailed routing can fill, and 3.2% of the
+die was above 100%.
 
 We wrote the global route guides out (``scripts/diag/route_guides.tcl``) and
 listed the nets over that spot and the cells beside it
@@ -122,8 +119,8 @@ The stage stopped at its -25 ps gate. The path runs from
 ``u_axi_slave.axi_rdata[31]``, with two BUFx2 repeaters driving 18 and 19 fF
 at 102 and 111 ps of slew. The setup margin went from 5 to 20 ps, and the same
 clocked database then read +41.2 ps and +6.0 ps of hold after the
-incremental route. Repairing only the failing paths (``-few_cells``) at 5 ps
-read -38.8 ps. The default draw of this layout was not routed again with
+incremental route. Repairing only the cells of failing paths at 5 ps read
+-38.8 ps. The default draw of this layout was not routed again with
 seeds 11 and 23.
 
 Not run: sign-off on the layouts of seeds 11 and 23, and any draw of the
