@@ -404,3 +404,11 @@ Runs
      - none in the ECO's incremental global route; the top's is release 1.2's
      - 0 router violations, DRC clean on 36 of 108 and 180 of 900 windows
      - 89,066 die; lane 3,357 of cells and 33.4 mW; top 282.8 mW; IR 0.92% worst rail in the top, 1.25% (1.56% at 1.25 times) at the worst clock buffer; lane 24,514 cells
+   * - top, release 1.4 development build, route at its cause (runs/top_route_cause.rst)
+     - global route of the clocked top with the pin keep-out at 8 and at 16 rows, three draws each, the 16-row ones through detailed routing
+     - 8 rows -4.5, 16 rows +32.9, +20.7 and +20.0 (global routes after repair)
+     - 8 rows -12.9, 16 rows 0
+     - +9.2 to +10.0 (global routes after repair)
+     - none after the congestion rounds in any draw; first routes 30,354 tracks over at 8 rows and 28,523 to 28,710 at 16 rows
+     - 0 router violations in every detailed route
+     - wire 696,492 um at 8 rows, 672,971 um at 16 rows
