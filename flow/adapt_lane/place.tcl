@@ -36,26 +36,26 @@ buffer_ports -inputs -outputs
 repair_design
 scan_stitch scan_in scan_out 4
 
-# Spare cells (doc/floorplan.rst, spare cells): a grid of 8 by 2 clusters over
-# the core, at most 24 um from any cell by Manhattan distance, each moved to
-# the nearest row. A cluster beside the error unit, the bank arbiters or the
+# Spare cells (doc/floorplan.rst, spare cells): a grid of 10 by 2 clusters
+# over the core, each moved to the nearest row. Points on a macro move up to
+# 6 um sideways, and 8 columns then left cells 25.6 um from a cluster. A cluster beside the error unit, the bank arbiters or the
 # read-modify-write stages takes the larger mix.
 source flow/common/spares.tcl
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
-set pitch_x [expr {[$core dx] / double($dbu) / 8}]
+set pitch_x [expr {[$core dx] / double($dbu) / 10}]
 set pitch_y [expr {[$core dy] / double($dbu) / 2}]
 set points {}
 for {set row 0} {$row < 2} {incr row} {
-    for {set column 0} {$column < 8} {incr column} {
+    for {set column 0} {$column < 10} {incr column} {
         lappend points [spare_row_point [expr {$core_x + ($column + 0.5) * $pitch_x}] \
             [expr {$core_y + ($row + 0.5) * $pitch_y}]]
     }
 }
 set spare_base {
-    {INVx2_ASAP7_75t_L 2} {BUFx4_ASAP7_75t_L 1} {NAND2x1_ASAP7_75t_L 2} {NOR2x1_ASAP7_75t_L 2}
+    {INVx2_ASAP7_75t_L 2} {BUFx4_ASAP7_75t_L 1} {NAND2x1_ASAP7_75t_L 1} {NOR2x1_ASAP7_75t_L 1}
     {AOI22x1_ASAP7_75t_L 1} {OAI22x1_ASAP7_75t_L 1} {XOR2x1_ASAP7_75t_L 1} {AO22x1_ASAP7_75t_L 1}
     {DFFHQNx1_ASAP7_75t_R 1}
 }
