@@ -368,8 +368,9 @@ fixes of S2, which gave two flops of the top a clock of their own.
        23.6 um by the grid. Points that fall on a south macro move sideways,
        which leaves a 27.9 um gap between two clusters.
      - low
-     - The plan gives the measured 24.9 um and its cause. The floorplan check
-       holds every cell within 25 um.
+     - A later layout of the lane reached 25.6 um, and CI's floorplan check
+       failed on it. The lane now has ten columns of clusters for eight, and
+       the floorplan check holds every cell within 25 um.
      - ``make check-floorplan`` (``spare_clusters``)
    * - S5
      - Cells in the margins beside the lanes, port buffers and a few hold
