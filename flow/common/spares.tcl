@@ -9,8 +9,8 @@
 #   - gates and tie cells are dont_touch, and so are the tie nets, so that no
 #     repair resizes, buffers or removes them;
 #   - flops are left free, since the tree builder stops on a dont_touch sink.
-#     Their clock pin joins a clock net before the tree is built, so a later
-#     change connects only D and the output. D is tied low.
+#     Their clock pin joins the level's ungated core clock before the tree is
+#     built, so a later change connects only D and the output. D is tied low.
 #     The kit's plain flop has no reset and no scan pins, so there is nothing
 #     else to connect, and it is on no scan chain.
 #
@@ -18,15 +18,13 @@
 # spare_cNN_low_I for its net, NN being the cluster's number. The checks know
 # spares by the prefix spare_.
 
-# Centre of each unit's registers in um, and the clock net that most of
-# them take from outside the unit, as {x y net}. Every pattern is a regular expression on instance
-# names whose first group names the unit, since only registers keep their
-# hierarchical names after synthesis.
+# Centre of each unit's registers, in um. Every pattern is a regular
+# expression on instance names whose first group names the unit, since only
+# registers keep their hierarchical names after synthesis.
 proc spare_unit_centres {patterns} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set sums {}
-    set clocks {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isSequential]} {
             continue
@@ -39,16 +37,6 @@ proc spare_unit_centres {patterns} {
                 }
                 lassign [dict get $sums $unit] sx sy n
                 dict set sums $unit [list [expr {$sx + [$box xMin]}] [expr {$sy + [$box yMin]}] [expr {$n + 1}]]
-                foreach iterm [$inst getITerms] {
-                    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
-                        continue
-                    }
-                    # A gate inside the unit, such as a shadow register's, is no clock of its own.
-                    set driver [[$iterm getNet] getFirstOutput]
-                    if {$driver eq "NULL" || ![string match "${unit}.*" [[$driver getInst] getName]]} {
-                        dict incr clocks [list $unit [[$iterm getNet] getName]]
-                    }
-                }
                 break
             }
         }
@@ -56,15 +44,7 @@ proc spare_unit_centres {patterns} {
     set centres {}
     dict for {unit sum} $sums {
         lassign $sum sx sy n
-        set clock ""
-        set most 0
-        dict for {key count} $clocks {
-            if {[lindex $key 0] eq $unit && $count > $most} {
-                set clock [lindex $key 1]
-                set most $count
-            }
-        }
-        dict set centres $unit [list [expr {$sx / double($n) / $dbu}] [expr {$sy / double($n) / $dbu}] $clock]
+        dict set centres $unit [list [expr {$sx / double($n) / $dbu}] [expr {$sy / double($n) / $dbu}]]
     }
     return $centres
 }
@@ -75,10 +55,6 @@ proc spare_unit_centres {patterns} {
 #              the cluster nearest each unit's centre takes the dense mix
 #   base dense mixes, each a list of {master count}
 #   clock      name of the net that clocks the spare flops
-# In a dense cluster, every spare flop after the first takes the clock net of
-# most of the registers of a unit beside it, the first such unit that is not
-# on the core clock, so that a unit behind a clock gate (the configuration
-# clock) finds a flop on its own clock.
 # Returns a dict: clusters, dense, cells (spares), ties and report.
 proc insert_spares {points patterns base dense clock} {
     set db [ord::get_db]
@@ -89,10 +65,8 @@ proc insert_spares {points patterns base dense clock} {
         error "spare flops: no clock net $clock"
     }
     set beside {}
-    set unit_clocks {}
     dict for {unit centre} [spare_unit_centres $patterns] {
-        lassign $centre ux uy unit_clock
-        dict set unit_clocks $unit $unit_clock
+        lassign $centre ux uy
         set nearest 0
         set best ""
         set index 0
@@ -118,14 +92,6 @@ proc insert_spares {points patterns base dense clock} {
         set units [expr {[dict exists $beside $number] ? [dict get $beside $number] : {}}]
         set is_dense [expr {[llength $units] > 0}]
         set mix [expr {$is_dense ? $dense : $base}]
-        set second_clock $clock_net
-        foreach unit $units {
-            set unit_clock [dict get $unit_clocks $unit]
-            if {$unit_clock ne "" && $unit_clock ne $clock} {
-                set second_clock [$block findNet $unit_clock]
-                break
-            }
-        }
         incr dense_count $is_dense
         set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
         # The spares, and the input pins that the tie cells take
@@ -150,7 +116,7 @@ proc insert_spares {points patterns base dense clock} {
                 foreach mterm [$master getMTerms] {
                     set iterm [$inst findITerm [$mterm getName]]
                     if {[$mterm getSigType] eq "CLOCK"} {
-                        $iterm connect [expr {$index ? $second_clock : $clock_net}]
+                        $iterm connect $clock_net
                     } elseif {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
                         lappend inputs $iterm
                     }
@@ -178,9 +144,8 @@ proc insert_spares {points patterns base dense clock} {
         }
         # dont_touch last, since a dont_touch instance takes no new connection
         set_dont_touch [get_cells $gates]
-        lappend report [format "%s (%.2f, %.2f) um  %s  %d inputs tied  %s  flops on %s" $cluster $x $y \
-            [expr {$is_dense ? "dense" : "base"}] [llength $inputs] [join $units " "] \
-            [expr {$is_dense ? "[$clock_net getName] [$second_clock getName]" : [$clock_net getName]}]]
+        lappend report [format "%s (%.2f, %.2f) um  %s  %d inputs tied  %s" $cluster $x $y \
+            [expr {$is_dense ? "dense" : "base"}] [llength $inputs] [join $units " "]]
         incr number
     }
     global_connect
