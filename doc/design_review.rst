@@ -314,7 +314,7 @@ the development layouts of the release. The reviewer measured the clock
 arrivals, cluster distances and channel use on the placed and routed DEFs
 and read the first sign-off runs. The first table holds the faults, the
 second the cases that hold. Its figures come from those layouts, before the
-fixes of S2, which gave two flops of the top a clock of their own.
+ten columns of lane clusters (S4).
 
 .. list-table::
    :header-rows: 1
@@ -346,12 +346,15 @@ fixes of S2, which gave two flops of the top a clock of their own.
        frozen layout refuses, or a hold multiplexer timed at core rate. The
        register file had no dense cluster.
      - medium
-     - In a dense cluster the second flop takes the clock that most of the
-       unit's registers take from outside the unit. The register file joined
-       the units with dense clusters. The clusters beside the AXI slave and
-       the register file now hold a flop on each clock.
-     - ``place_spares.rpt`` of the top's placement, and sign-off's
-       ``clocks`` and ``slack`` on the release layouts
+     - The register file joined the units with dense clusters. Putting the
+       second flop of the AXI slave's and the register file's clusters on
+       their gated clocks was tried and taken back: the gated trees reached
+       out to the clusters, and the top's setup on the global routes fell to
+       -94.5 ps, against +39.2 ps without, in one placement each. Every spare
+       flop stays on ``core_clk``, and one that stands in for a
+       configuration register takes the configuration edge as an enable
+       through a spare gate, timed at the core rate. Left open.
+     - Not covered: no metal-only change has been made yet
    * - S3
      - Nothing in the ECO stage maps a change onto spares, and the lane's
        ECO configuration does not check that the base layers are kept. A

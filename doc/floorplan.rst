@@ -642,36 +642,37 @@ changed net stays short.
      - Lane
      - Top
    * - instances as placed, without spares (``make count``)
-     - 25,340
-     - 42,921, plus 8,005 port buffers
+     - 23,988
+     - 43,683, plus 8,005 port buffers
    * - clusters (dense)
-     - 16 (10)
+     - 20 (11)
      - 42 (10)
    * - spares
-     - 252 (0.99%)
-     - 418 (0.97%)
+     - 288 (1.20%)
+     - 418 (0.96%)
    * - tie cells
-     - 42
+     - 51
      - 84
    * - cluster grid
-     - 8 x 2 over the core
+     - 10 x 2 over the core
      - 5 along each channel, 7 along the strip
    * - farthest cell from a cluster centre, as placed
-     - 24.9 um
+     - 21.3 um
      - 23.4 um in the channels and the strip
 
-The lane's grid pitch is 21.3 um by 25.9 um, so a cell is at most 10.7 um
-and 13.0 um from its cluster's point. The top's channels are 8.64 um tall
+The lane's grid pitch is 17.1 um by 25.9 um, so a cell is at most 8.5 um
+and 13.0 um from its cluster's point, 21.5 um in all. The top's channels are 8.64 um tall
 and 179.3 um wide, so five clusters a channel leave at most 17.9 um and
-4.3 um, and the 21.6 um strip needs seven. As placed, the lane reaches
-24.9 um (``_32910_`` at the south edge between banks 2 and 3), because the
-points that fall on a south macro move sideways to the nearest row and
-leave a gap of 27.9 um between two clusters. The cells in the margins beside
+4.3 um, and the 21.6 um strip needs seven. Points that fall on a
+macro move sideways to the nearest row, up to 6 um. With eight columns that
+left a cell at the south edge between banks 2 and 3 25.6 um from a cluster,
+so the lane has ten, and reaches 21.3 um as placed. The cells in the margins beside
 the lanes are the exception, port buffers and a few hold buffers, up to
 73 um from a cluster at the south end of lane 7's margin, which has no
 channel below it. The floorplan check (``make check-floorplan``) measures
-the distance on the placed layout and allows 25 um outside the margins. Counts come from the final layouts of the release run
-(runs/release_1_4_signoff.rst) and the placement stage's ``place_spares.rpt``.
+the distance on the placed layout and allows 25 um outside the margins. Counts come from the final layouts of the release 1.4 development build
+(runs/release_1_4_development.rst) and the placement stage's
+``place_spares.rpt``.
 
 Mix
 ~~~
@@ -702,12 +703,12 @@ registers keep their hierarchical names after synthesis.
      - 1
      - 1
    * - ``NAND2x1``
-     - 2
+     - 1
      - 3
      - 1
      - 2
    * - ``NOR2x1``
-     - 2
+     - 1
      - 3
      - 1
      - 2
@@ -737,7 +738,7 @@ registers keep their hierarchical names after synthesis.
      - 1
      - 2
    * - total
-     - 12
+     - 10
      - 18
      - 9
      - 13
@@ -759,24 +760,25 @@ gates out of any unknown state, so the four-state check and the power
 analysis see fixed values. Gates, tie cells and tie nets are ``dont_touch``,
 so that no repair resizes, buffers or removes them.
 
-The spare flops are ``DFFHQNx1``. Their clock pins are joined to a clock
-net before the clock tree is built, so the tree builder balances them with
-every other register, and a change needs only to connect ``D`` and ``QN``.
-The first flop of every cluster is on the ungated core clock
-(``core_clk``). In a dense cluster the second takes the clock of most of the
-registers of the unit beside it, counting only clocks from outside the
-unit. In the lane that is ``core_clk`` again. In the top, the clusters
-beside the AXI slave and the register file get a flop on the configuration
-clock (the output of ``u_cfg_gate_slave`` or ``u_cfg_gate_registers``),
-because a configuration register moved onto another clock net would be a
-change of the clock tree, which the frozen layout refuses. ``D`` is tied low. The flops are left free of
-``dont_touch``, because the tree builder stops on a ``dont_touch`` sink.
-The plain flop has no reset pin. Apart from the reset synchronizers, the
-design resets its registers through their data input, so a spare flop that replaces a reset register takes the
-reset through a spare gate on ``D``. The flops have no scan pins either, and
-they stay off the scan chains. A chain through the spares would change with
-every ECO, and a metal-only change cannot turn a spare into a scan flop, so
-a used spare flop is left unscanned.
+The spare flops are ``DFFHQNx1``. Their clock pins are joined to the ungated
+core clock (``core_clk``) before the clock tree is built, so the tree builder
+balances them with every other register, and a change needs only to connect
+``D`` and ``QN``. The AXI slave and the register file run on the configuration
+clock, behind the clock gates ``u_cfg_gate_slave`` and
+``u_cfg_gate_registers``. A spare flop that stands in for one of their
+registers takes the configuration edge through a spare gate as an enable on
+its ``D``, and its path is then timed at the core rate. We tried putting the
+second flop of those clusters on the gated nets. The gated trees then reached
+out to the clusters, and the top's setup on the global routes fell to -94.5
+ps, against +39.2 ps without, in one placement each, so every spare flop stays
+on ``core_clk``. ``D`` is tied low. The flops are left free of ``dont_touch``,
+because the tree builder stops on a ``dont_touch`` sink. The plain flop has no
+reset pin. Apart from the reset synchronizers, the design resets its registers
+through their data input, so a spare flop that replaces a reset register takes
+the reset through a spare gate on ``D``. The flops have no scan pins either,
+and they stay off the scan chains. A chain through the spares would change
+with every ECO, and a metal-only change cannot turn a spare into a scan flop,
+so a used spare flop is left unscanned.
 
 Insertion and use
 ~~~~~~~~~~~~~~~~~
@@ -789,8 +791,8 @@ names are ``spare_cNN_KIND_I`` for a spare (``spare_c09_nand2_1``),
 ``spare_cNN_tie_I`` for a tie cell and ``spare_cNN_low_I`` for its net, so
 the checks and a later change find them by the prefix ``spare_``.
 
-A cluster serves a change of 12 to 18 gates and one or two flops, and a
-whole level about 250 (lane) or 420 (top) gates. A change the size of release
+A cluster serves a change of 9 to 18 gates and one or two flops, and a
+whole level about 290 (lane) or 420 (top) spares. A change the size of release
 1.3's (1,002 gates and 464 repair buffers in the error unit) therefore needs
 a new layout, as release 1.4 is, and the spares are for the small fixes after
 a release. The lane's ECO stage (``flow/adapt_lane/eco.tcl``) still places
