@@ -361,7 +361,7 @@ ten columns of lane clusters (S4).
        change the size of release 1.3's (1,002 gates) is four times the
        lane's spares.
      - medium
-     - The plan states a cluster's capacity (12 to 18 gates and one or two
+     - The plan states a cluster's capacity (9 to 18 gates and one or two
        flops), that a change of release 1.3's size needs a new layout, and
        that the spare path of the ECO stage and the base-layer check come
        with the first metal-only change.
