@@ -116,16 +116,17 @@ foreach port {scan_en test_mode} {
 # scan and AXI inputs. Under the shift constraints one scan input missed hold
 # by 14 ps at FF, and about 50 AXI register inputs have under 8 ps.
 # repair_timing padded 1,437 paths for them, so each endpoint gets a buffer in
-# front of its pin instead, one at a time, until all meet hold by 8 ps at
-# every corner. Sign-off's extraction reads shift hold at FF up to 2.9 ps
-# worse than this session.
+# front of its pin instead, one at a time, until all meet hold by 15 ps at
+# every corner. Sign-off's extraction read shift hold at FF up to 9 ps worse
+# than this session: axi_wdata[15] read +8.6 ps here and -0.4 ps there in
+# release 1.4's development build.
 read_mode_constraints constraints/adapt_top/shift.sdc
 
 # Shift-mode inputs
 # The AXI and scan inputs are padded on their port nets until their shift-mode
 # hold meets the endpoint target below. Padding each register input behind a
 # port instead would take one buffer a register.
-set hold_target 8.0
+set hold_target 15.0
 set port_pads 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
