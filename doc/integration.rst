@@ -8,31 +8,31 @@ lane 0's sample and update pins are the northernmost. Software reaches it
 over AXI4-Lite on the north edge, and test over scan and an IEEE 1149.1 TAP
 on the same edge.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is a functional ECO of release 1.2. A symbol whose error is
-exactly zero no longer moves its level (``doc/interface.rst``, Error and
-context), so each level now settles on the median of the soft outputs that
-chose it instead of up to one soft-output step above it. Everything else that
-the chip sees is as in release 1.2:
+Release 1.4 lays out release 1.3's function anew. A symbol whose error is
+exactly zero does not move its level (``doc/interface.rst``, Error and
+context), as in release 1.3, and everything else that the chip sees is as
+in releases 1.2 and 1.3:
 
-* the pins, outline, abstracts, port budgets and supply of both levels;
+* the pins, outline, port budgets and supply of both levels;
 * the update port, the 6-cycle latency and 32 updates per lane and cycle;
-* the top's logic and layout, and the registers, with ``ID`` and ``IDCODE``
-  unchanged, so software can't tell the two releases apart by reading them.
+* the registers, with ``ID`` and ``IDCODE`` unchanged, so software can't
+  tell the releases apart by reading them.
 
-Software that reads ``STAT`` sees the error signs of the taps, which still
-count a zero error as non-negative, so these counters no longer give the
-levels' up and down moves. Only the lane's layout changed, in the cones of its
-levels and error signs, and the lane's timing views, netlist, SPEF and GDS of
-release 1.3 must be used with it.
+Both levels have a new layout with spare cells for later metal-only changes
+(``doc/floorplan.rst``, spare cells), so every view of release 1.4 must be
+used with it: the lane's abstract and timing views, both netlists, SPEF and
+GDS. Software that reads ``STAT`` sees the error signs of the taps, which
+count a zero error as non-negative, so these counters don't give the
+levels' up and down moves.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff`` from the final
-databases of release 1.3, the ECO's lane and release 1.2's top, each view in a session of its own and Liberty and
+databases of both levels (``build/layout``), each view in a session of its own and Liberty and
 SPEF one corner a session. A view that cannot be written stops the target.
 
 .. list-table::
@@ -343,7 +343,7 @@ power and drop. Every figure that involves them is an estimate, which includes
 the timing views of both levels and all drop figures.
 
 ``make ir-report`` sums the drop of both levels from the whole sign-off runs
-of release 1.3 in ``build/eco/signoff`` and writes ``build/handoff/ir_report.rst`` with a
+in ``build/signoff-full`` and writes ``build/handoff/ir_report.rst`` with a
 drop map, per lane instance and at the clock cells, at virus power and at
 1.25 times. The top's analysis stands for each lane by one node a rail,
 joined to the ends and the middle of the lane's M6 supply pins, so every

@@ -76,13 +76,12 @@ the patched copy of the bench (``eco/03-bench.patch``):
        level in a cycle with zero and other errors mixed, -32768 (where -512
        is an exact zero) and +32767 (where 511 is an error of -63)
 
-``make eco-mutants`` applies 14 mutants, written by hand, to the lines that
-the change touched, simulates the zero-error, seed-2 and forwarding runs on
-each and fails unless every one is killed. Each is killed by the vector part
-and by the directed part of ``+test=zero_error`` alone. Sign-off's draw placed
-no mutant on those lines. ``make eco-mutants ECO_MUTANTS=equivalent`` is its
-bad input, a change that changes nothing, which survives and fails the
-target.
+Release 1.3 made the change as an ECO, and its ``make eco-mutants``
+(commit fc8f577) applied 14 mutants, written by hand, to the lines that the
+change touched, each killed by the vector part and by the directed part of
+``+test=zero_error`` alone. Release 1.4 took the change into the sources, and
+the zero-error run is now one of sign-off's bench runs at both levels, so
+sign-off's own draw of mutants covers those lines with the rest.
 
 A separate build with ``ADAPT_NUM_BANKS`` set to 4 (``make bench-banks4``)
 runs ``+test=forwarding4``: the lower and upper group of one bank on one
