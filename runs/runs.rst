@@ -412,3 +412,11 @@ Runs
      - none after the congestion rounds in any draw; first routes 30,354 tracks over at 8 rows and 28,523 to 28,710 at 16 rows
      - 0 router violations in every detailed route
      - wire 696,492 um at 8 rows, 672,971 um at 16 rows
+   * - release 1.4 development build, both levels (commit 512b544, runs/release_1_4_development.rst)
+     - whole sign-off runs with ``--record``: lane SIGNOFF PASS; top with every ended check passed and its timing audits still running at landing; own checks pass but ``ir-clock``
+     - lane +26.1 (SS); top ``slack`` passed; flat +33.8
+     - 0
+     - lane +9.9 (FF); flat FF +6.4
+     - none at the top's global route before or after repair, no seed
+     - ``drc`` passed at both levels, 0 router violations
+     - 8,846 and 89,066 die; lane 32.7 mW; lane 23,988 and top 43,833 instances with 288 and 418 spares

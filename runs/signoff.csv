@@ -3,18 +3,18 @@ adapt_lane,bench_sample_to_update_cycles,6
 adapt_lane,bench_tap_updates_per_cycle,32
 adapt_lane,bench_virus_end_ns,12288.5
 adapt_lane,bench_virus_start_ns,10406.5
-adapt_lane,cell_area_um2,3359.39
+adapt_lane,cell_area_um2,3330.73
 adapt_lane,core_area_um2,8845.98
 adapt_lane,die_area_um2,8845.98
 adapt_lane,excepted_endpoints,0
 adapt_lane,exceptions,4
-adapt_lane,hold_slack_ns,0.010791
+adapt_lane,hold_slack_ns,0.009867
 adapt_lane,period_ns,0.941
-adapt_lane,power_mw,33.0488
-adapt_lane,setup_slack_ns,0.027228
+adapt_lane,power_mw,32.7212
+adapt_lane,setup_slack_ns,0.026123
 adapt_lane,synth_cells,18122
 adapt_lane,timed_endpoints,29053
-adapt_lane,wire_length_um,212629
+adapt_lane,wire_length_um,214323
 adapt_top,bench_sample_to_update_cycles,6
 adapt_top,bench_tap_updates_per_cycle,32
 adapt_top,bench_virus_end_ns,12288.5
