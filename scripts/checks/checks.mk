@@ -219,7 +219,7 @@ bad_scan_spare = python3 $(CHECKS)/scan_shift.py adapt_lane --netlist $(BAD)/sca
 # first spare cluster removed, as check-floorplan spoils it
 bad_floorplan = ( python3 scripts/spoil_def.py $(CHECK_LAYOUT)/adapt_lane/place.def $(BAD)/floorplan/adapt_lane.def \
     && DESIGN=adapt_lane DEF=$(BAD)/floorplan/adapt_lane.def REPORTS=$(CHECK_LAYOUT)/adapt_lane/reports \
-        openroad -threads $(CHECK_THREADS) -no_init -exit scripts/check_floorplan.tcl )
+        $(CHECK_FLOORPLAN) )
 
 # The lane's slow view given as its fast one, as a session with both corners
 # loaded writes it, against the lane's own fast slacks. The fast conditions
