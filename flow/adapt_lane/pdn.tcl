@@ -170,9 +170,10 @@ dict for {end rails} $row_ends {
     }
     incr added
 
-    # The rows that the pair can't reach, above the last M6 straps beside a
-    # north macro, keep their last 2 um free of cells. A leaf clock buffer
-    # there, 4.7 um of rail from the nearest strap, dropped 0.88% on VSS.
+    # The rows that the pair can't reach, below its first or above its last
+    # M6 strap, keep their last 2 um free of cells. A leaf clock buffer above
+    # the last strap beside a north macro, 4.7 um of rail from the nearest
+    # strap, dropped 0.88% on VSS.
     set end_x2 [expr {$end_x - $direction * round(2.0 * $dbu)}]
     foreach {low high} [list $rail_y1 $covered_y1 $covered_y2 $rail_y2] {
         if {$high - $low > round(0.27 * $dbu)} {

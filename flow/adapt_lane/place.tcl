@@ -38,8 +38,9 @@ scan_stitch scan_in scan_out 4
 
 # Spare cells (doc/floorplan.rst, spare cells): a grid of 10 by 2 clusters
 # over the core, each moved to the nearest row. Points on a macro move up to
-# 6 um sideways, and 8 columns then left cells 25.6 um from a cluster. A cluster beside the error unit, the bank arbiters or the
-# read-modify-write stages takes the larger mix.
+# 6 um sideways, and 8 columns then left cells 25.6 um from a cluster. A
+# cluster beside the error unit, the bank arbiters or the read-modify-write
+# stages takes the larger mix.
 source flow/common/spares.tcl
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
