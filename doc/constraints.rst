@@ -36,12 +36,12 @@ Clocks
      - all (top only)
 
 ``cfg_clk`` is a generated clock with ``-edges {1 2 5}`` of ``core_clk``, so it
-rises on every second core edge and shares the core tree. It is created on every
-gate named ``u_cfg_gate_*``: the two in the clock and reset unit that clock the
-configuration registers, and the statistics shadow gate, whose enable includes
-the cfg phase, so the shadows load only on a cfg edge. Paths between the two
-are ordinary synchronous paths. In shift mode the gates are transparent and no
-``cfg_clk`` is created, so their registers are timed on ``core_clk``.
+rises on every second core edge and shares the core tree. It is created on the
+two gates named ``u_cfg_gate_*`` in the clock and reset unit, the AXI slave's
+and the registers'. The statistics shadow gate (``u_shadow_gate``) is outside
+that pattern, so the shadows are timed on ``core_clk``. Paths between the two
+clocks are ordinary synchronous paths. In shift mode the gates are transparent
+and no ``cfg_clk`` is created, so their registers are timed on ``core_clk``.
 
 Every clock has 30 ps of setup and 8 ps of hold uncertainty. The macro
 ``fakeregfile_64x64`` has a typical Liberty only, so its delays and checks are

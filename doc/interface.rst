@@ -92,19 +92,19 @@ What each reset does alone
    be set until the core is out of reset. An AXI access to a table,
    statistics, schedule or BIST register while the core is in reset completes
    with SLVERR and has no effect. A table access that was waiting for the core
-   completes with the ``aborted`` status bit. A request from the cfg domain or
-   from the TAP that is still raised when the core leaves reset is
-   acknowledged as aborted and is not executed, so nothing is replayed. The
-   macro contents are kept, but software should reload them, because a write
-   may have been cut short.
+   completes with ``done`` and ``aborted`` set and ``busy`` clear. A request
+   from the cfg domain or from the TAP that is still raised when the core
+   leaves reset is acknowledged as aborted and is not executed, so nothing is
+   replayed. The macro contents are kept, but software should reload them,
+   because a write may have been cut short.
 
 ``cfg_rst_n`` alone
    The AXI slave drops any access in progress and its outputs go low at once.
    All registers return to their reset values, which clears the adaptation
-   enables, so the lanes drop samples from two core cycles later. A table
-   access already accepted by the core still completes in the lane, and its
-   result is discarded. A snapshot or BIST start that the core has accepted
-   still takes effect.
+   enables, so the lanes drop the samples valid from the core cycle after the
+   cfg edge at which the registers reset. A table access already accepted by
+   the core still completes in the lane, and its result is discarded. A
+   snapshot or BIST start that the core has accepted still takes effect.
 
 ``trst_n`` alone
    The TAP goes to Test-Logic-Reset with IDCODE selected, and its BIST request
@@ -281,9 +281,12 @@ Adaptation enable
 A lane adapts only while its adaptation enable is set. While it is clear,
 samples are dropped at S0: no level moves, no statistic is counted and no
 update is made. Table accesses still work. The enable clears on core reset, on
-cfg reset and on the start of a memory BIST. The macros power up with unknown
-contents, so software loads all 256 groups of a lane (8 groups by 64
-contexts) through table writes before it sets the enable.
+cfg reset and on the start of a memory BIST. A change of ``CONTROL`` at cfg
+edge E, by a write or by a cfg reset, acts on the samples valid from core cycle
+E + 1. A write of ``SPAN`` or ``GEAR`` at E applies from the sample valid in
+cycle E. The macros power up with unknown contents, so software loads all 256
+groups of a lane (8 groups by 64 contexts) through table writes before it sets
+the enable.
 
 Lane ports
 ----------
@@ -530,7 +533,8 @@ and ``scan_out[4*n + c]``, and the top's own chains are 32 to 37.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 38, 38
-     - ``core_clk`` in shift
+     - ``core_clk`` in shift, with all 38 ``scan_out`` bits low in the RTL and
+       driven once the chains are stitched
 
 AXI4-Lite slave
 ---------------
@@ -552,8 +556,9 @@ SLVERR, are taken at the edge at which ``axi_rvalid`` rises. ``axi_arready`` is
 low from the AR handshake until the R handshake has completed, so back-to-back
 reads take three cfg cycles each. The
 protection bits are ignored. Write strobes select bytes of read-write
-registers. Writes to read-only registers and reads of write-only registers
-have no effect and return 0 with OKAY.
+registers. The write-only registers ignore them. Writes to read-only
+registers and reads of write-only registers have no effect and return 0 with
+OKAY.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -563,7 +568,9 @@ have no effect and return 0 with OKAY.
    * - mapped address
      - OKAY (``00``)
    * - any register but ``ID``, ``CONTROL`` and ``STATUS`` while the core is in
-       reset
+       reset (``STATUS[0]`` set), which lasts from the top's core reset until
+       the lanes have left reset, one core cycle later, while the cfg phase
+       runs steadily
      - SLVERR (``10``), no effect
    * - ``TABLE_COMMAND`` or ``BIST_CONTROL`` written while busy
      - SLVERR (``10``), no effect
@@ -583,7 +590,7 @@ Registers
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x0001_0808``: version 1, 8 lanes, ``NUM_BANKS``
+     - ``0x0001_0808``: [31:16] version 1, [15:8] lanes (8), [7:0] ``NUM_BANKS``
    * - ``0x0004``
      - ``CONTROL``
      - RW
@@ -657,6 +664,8 @@ Registers
      - RO
      - error signs ``neg = m`` counted in the last snapshot interval
 
+Bits outside the listed fields read as 0, and writes to them are ignored.
+
 Reset values of the gears, as ``{S_level, S_prod, S_lin, duration}``: gear 0
 ``{6, 6, 2, 1024}``, gear 1 ``{5, 7, 3, 4096}``, gear 2 ``{4, 8, 4, 16384}``,
 gear 3 ``{3, 9, 5, 0}``.
@@ -711,10 +720,12 @@ Step-size schedules
 ~~~~~~~~~~~~~~~~~~~
 
 Each lane has four gears. When the lane's adaptation enable rises, the lane
-enters gear 0. Gear ``k`` of duration ``D`` lasts ``max(D, 1)`` core cycles, and
-gear 3 lasts until the enable falls, which returns the schedule to gear 0. The
-lane's ``step_`` inputs carry the shifts of the current gear and the lane's
-``SPAN`` fields.
+enters gear 0, which begins in the first cycle whose samples the enable takes.
+Gear ``k`` of duration ``D`` lasts ``max(D, 1)`` core cycles, and gear 3 lasts
+until the enable falls, which returns the schedule to gear 0. A duration
+written at cfg edge E during its gear applies from cycle E, so a gear that has
+already run that long ends with cycle E. The lane's ``step_`` inputs carry the
+shifts of the current gear and the lane's ``SPAN`` fields.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -733,7 +744,10 @@ read a wrong word. ``BIST_FAIL0`` and ``BIST_FAIL1`` are copied when a run ends,
 held until the next run ends and read as 0 while ``done`` is clear. A start
 while running is refused. The macros hold zeros afterwards, so the tables must
 be loaded again. A table access must not be started while a BIST runs: the
-lane answers it, but a write is lost and a read returns no defined data.
+lane answers it, but a write is lost and a read returns no defined data. A
+BIST that starts while a table access is busy is taken. The access completes
+with ``done``, but a write may be lost and then does not appear on the update
+port, and a read returns no defined data.
 
 Test access port
 ----------------
@@ -741,6 +755,7 @@ Test access port
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 ``0001``. The instruction and the BIST request change on the rising ``tck`` edge
 that leaves Update-IR or Update-DR. ``tdo`` is low outside Shift-IR and Shift-DR.
+``trst_n`` low drives ``tdo`` low at once.
 
 .. list-table::
    :header-rows: 1
@@ -753,7 +768,7 @@ that leaves Update-IR or Update-DR. ``tdo`` is low outside Shift-IR and Shift-DR
      - 32 bits, ``0x1AD7_0001``; selected in Test-Logic-Reset
    * - ``BIST_START``
      - ``1000``
-     - 1 bit; Update-DR with 1 requests a BIST
+     - 1 bit, captures 0; Update-DR with 1 requests a BIST
    * - ``BIST_STATUS``
      - ``1001``
      - 66 bits, captured: [0] running, [1] done, [65:2] fail bits as in

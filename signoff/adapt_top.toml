@@ -66,7 +66,7 @@ reason = "asynchronous reset pins, each into its own reset synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 clears the TAP asynchronously, and TMS is held high through the release, which keeps the TAP in Test-Logic-Reset"
+reason = "trst_n clears the TAP into Test-Logic-Reset. In that state only bit 0 of the state register can change at the first tck edge after release, and every other flop that trst_n clears keeps its value. Both outcomes are legal states, so a recovery violation only decides whether that edge is taken"
 
 [[crossing]]
 scheme = "synchroniser"
