@@ -86,6 +86,7 @@ module lane_bank
   ) u_update (
     .core_clk          (core_clk),
     .lane_rst_n        (lane_rst_n),
+    .bist_mode         (bist_mode),
     .s3_valid          (s3_valid),
     .s3_table          (s3_table),
     .s3_write          (s3_write),

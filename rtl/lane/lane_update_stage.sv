@@ -12,6 +12,7 @@ module lane_update_stage
 ) (
   input  logic                               core_clk,
   input  logic                               lane_rst_n,
+  input  logic                               bist_mode,
   input  logic                               s3_valid,
   input  logic                               s3_table,
   input  logic                               s3_write,
@@ -44,11 +45,15 @@ module lane_update_stage
   assign match_writeback = writeback_valid && writeback_address == s3_address;
 
   // S4 register
+  // While the macros are in BIST mode, operations are dropped from S4 and from
+  // the write-back register, because their macro read or write goes to the
+  // BIST. The valid bits are qualified at their inputs so that the compares
+  // and the loop gain no gate.
   always_ff @(posedge core_clk) begin
     if (!lane_rst_n) begin
       s4_valid <= 1'b0;
     end else begin
-      s4_valid <= s3_valid;
+      s4_valid <= s3_valid && !bist_mode;
     end
   end
 
@@ -79,7 +84,7 @@ module lane_update_stage
     if (!lane_rst_n) begin
       writeback_valid <= 1'b0;
     end else begin
-      writeback_valid <= s4_valid;
+      writeback_valid <= s4_valid && !bist_mode;
     end
   end
 
