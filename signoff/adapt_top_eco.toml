@@ -80,7 +80,7 @@ reason = "acknowledge, running and done of the BIST handshake into two-flop sync
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_controller.fail_copy*"]
-reason = "fail bits held while done is high, captured by the TAP only behind the synchronized done"
+reason = "fail bits loaded as done rises and kept through a core reset, captured by the TAP only behind the synchronized done, which has fallen before the next load unless tck stops for a whole run"
 
 # Power from the virus traffic alone, after the table loads
 [power]

@@ -1,12 +1,14 @@
 // Memory BIST controller
 //
 // Runs March C- on every macro of every lane at once, one address and
-// operation per core cycle over the 64 words. A run is started from a
-// BIST_CONTROL write or from the TAP, each through a four-phase handshake that
-// executes only a request that rose while the core was out of reset and idle.
-// The lanes' fail bits are copied when the run ends and are held until the
-// end of the next run.
-module bist_controller (
+// operation per core cycle over every word of the macros. A run is started
+// from a BIST_CONTROL write or from the TAP, each through a four-phase
+// handshake that executes only a request that rose while the core was out of
+// reset and idle. The lanes' fail bits are copied when the run ends and are
+// held until the end of the next run, through a core reset too.
+module bist_controller
+  import adapt_pkg::*;
+(
   input  logic        core_clk,
   input  logic        cfg_clk,
   input  logic        core_reset,
@@ -39,6 +41,8 @@ module bist_controller (
   localparam logic [1:0] STATE_RUN   = 2'd2;
   localparam logic [1:0] STATE_DRAIN = 2'd3;
 
+  localparam address_t LAST_ADDRESS = '1;
+
   logic        axi_request;
   logic        axi_acknowledge;
   logic        axi_armed;
@@ -49,7 +53,8 @@ module bist_controller (
   logic        start;
   logic [1:0]  state;
   logic [2:0]  element;
-  logic [5:0]  address;
+  address_t    address;
+  address_t    march_address;
   logic        operation;
   logic [1:0]  drain_count;
   logic [63:0] fail_copy;
@@ -121,7 +126,6 @@ module bist_controller (
     if (core_reset) begin
       state <= STATE_IDLE;
       done <= 1'b0;
-      fail_copy <= 64'd0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -134,7 +138,7 @@ module bist_controller (
           state <= STATE_RUN;
         end
         STATE_RUN: begin
-          if (address == 6'd63 && element == 3'd5) begin
+          if (address == LAST_ADDRESS && element == 3'd5) begin
             state <= STATE_DRAIN;
           end
         end
@@ -142,17 +146,25 @@ module bist_controller (
           if (drain_count == 2'd2) begin
             state <= STATE_IDLE;
             done <= 1'b1;
-            fail_copy <= bist_fail;
           end
         end
       endcase
     end
   end
 
+  // A core reset leaves the copy alone, because the TAP's synchronized done
+  // stays high for up to two tck edges after the reset clears done. Both AXI
+  // and the TAP read the copy only behind done.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset && state == STATE_DRAIN && drain_count == 2'd2) begin
+      fail_copy <= bist_fail;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (state == STATE_CLEAR) begin
       element <= 3'd0;
-      address <= 6'd0;
+      address <= '0;
       operation <= 1'b0;
       drain_count <= 2'd0;
     end else if (state == STATE_RUN) begin
@@ -160,8 +172,8 @@ module bist_controller (
         operation <= 1'b1;
       end else begin
         operation <= 1'b0;
-        address <= address + 6'd1;
-        if (address == 6'd63) begin
+        address <= address + address_t'(1);
+        if (address == LAST_ADDRESS) begin
           element <= element + 3'd1;
         end
       end
@@ -175,7 +187,8 @@ module bist_controller (
   assign bist_clear = state == STATE_CLEAR;
   assign bist_read = state == STATE_RUN && (paired ? !operation : element == 3'd5);
   assign bist_write = state == STATE_RUN && (paired ? operation : element == 3'd0);
-  assign bist_address = {1'b0, descending ? ~address : address};
+  assign march_address = descending ? ~address : address;
+  assign bist_address = 7'(march_address);
   assign bist_data = (element == 3'd1 || element == 3'd3) ? operation
                    : (element == 3'd2 || element == 3'd4) ? !operation
                    : 1'b0;
