@@ -135,9 +135,6 @@ $(TOP_LAYOUT)/ir_grid/summary.txt: $(TOP_LAYOUT)/ir_grid.sha
 	$(call run_stage,flow/adapt_top/ir_grid.tcl,$(TOP_LAYOUT)/ir_grid.log)
 
 # Top
-# The reset synchronizers' first stages are bounded only by set_max_delay from
-# their ports, which the setup check lists as unconstrained, so those two are
-# let through and any other endpoint fails.
 TOP_PICTURE = EXTRA_LEF=$(LANE_VIEWS)/adapt_lane.lef PICTURE_NO_GRID=1 $(PICTURE)
 
 $(TOP_LAYOUT)/floorplan.sha: FORCE
@@ -158,7 +155,7 @@ $(TOP_LAYOUT)/place.sha: FORCE
 $(TOP_LAYOUT)/place.odb: $(TOP_LAYOUT)/place.sha $(TOP_LAYOUT)/pdn.odb
 	$(call run_stage,flow/adapt_top/place.tcl,$(@D)/place.log)
 	! grep -E 'STA-036[0-9]|STA-0471' $(@D)/place.log
-	! grep -E '^  \S' $(@D)/reports/place_setup_checks.rpt | grep -v '_reset_synchronizer\.stage1\$$_DFF_P_/D$$'
+	! grep -E '^  \S' $(@D)/reports/place_setup_checks.rpt
 	DEF=$(@D)/place.def PNG=$(@D)/place.png PICTURE_WIDTH=300 $(TOP_PICTURE) > $(@D)/place_picture.log 2>&1
 
 $(TOP_LAYOUT)/place.def $(TOP_LAYOUT)/place.v: $(TOP_LAYOUT)/place.odb

@@ -1,10 +1,9 @@
 // Reset synchronizer with a synchronous and an immediate output
 //
-// The synchronous output passes the port through two plain flops, so it both
-// asserts and releases on a clock edge and can drive synchronous resets. The
-// immediate output comes from a flop pair with an asynchronous clear: it falls
-// with the port and rises on the second edge after release. It is meant only
-// for forcing handshake outputs low.
+// The port clears a flop pair asynchronously, so a pulse of any length is
+// caught. That pair gives the immediate output, which is meant only for
+// forcing handshake outputs low, and two plain flops behind it give the
+// synchronous output, which asserts and releases on a clock edge.
 module reset_synchronizer (
   input  logic clock,
   input  logic reset_n,
@@ -17,13 +16,7 @@ module reset_synchronizer (
   logic immediate_stage1;
   logic immediate_stage2;
 
-  // The port is sampled here and also clears the immediate pair below.
-  /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge clock) begin
-    stage1 <= reset_n;
-    stage2 <= stage1;
-  end
-
+  // immediate pair
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       immediate_stage1 <= 1'b0;
@@ -33,7 +26,14 @@ module reset_synchronizer (
       immediate_stage2 <= immediate_stage1;
     end
   end
-  /* verilator lint_on SYNCASYNCNET */
+
+  // The pair falls between clock edges, so stage1 can go metastable when the
+  // port falls, and stage2 resolves it. The pair rises on an edge, so its
+  // release is an ordinary timed path into stage1.
+  always_ff @(posedge clock) begin
+    stage1 <= immediate_stage2;
+    stage2 <= stage1;
+  end
 
   assign sync_reset_n = stage2;
   assign immediate_reset_n = immediate_stage2;

@@ -72,8 +72,10 @@ module clock_reset (
     lane_reset_n <= {8{core_sync_reset_n}};
   end
 
-  // A core reset of one cycle can fall between two cfg edges. The status seen
-  // by the cfg side is therefore held until a cfg edge has sampled it.
+  // The shortest core reset lasts two core cycles, which can fall in the gap
+  // of three cycles that a cfg phase change leaves between cfg edges. The
+  // status seen by the cfg side is therefore held until a cfg edge has
+  // sampled it.
   always_ff @(posedge core_clk) begin
     core_reset_held <= (core_reset | core_reset_held) & ~cfg_edge_next;
   end
