@@ -130,19 +130,24 @@ bench-top: bench-vectors
 
 # The 4-bank build of the testbench, which sign-off's bench can't make because
 # it takes no parameter or define. It runs the forwarding case of two groups in
-# one bank. The testbench's default vector folder is release 1.3's patched
-# copy, so every run names tests/cases.
+# one bank and a BIST over all 128 words of the macros. Both runs go even when
+# the first fails. The testbench's default vector folder is release 1.3's
+# patched copy, so every run names tests/cases.
 BANKS4 := build/bench-banks4
+BANKS4_RUNS := forwarding4 bist_words
 KIT_SEQUENTIAL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 bench-banks4:
 	mkdir -p $(BANKS4)
 	printf '%s\n' $(KIT_SEQUENTIAL) $(call source_files,$(TOP_SOURCES)) \
 	    sim/macro_fault_pkg.sv sim/fakeregfile_128x64.sv tb/adapt_tb.sv > $(BANKS4)/files.txt
-	$(call simulate_bench,$(BANKS4)/files.txt,ADAPT_NUM_BANKS=4,+test=forwarding4 +period_ns=0.941 +cases=tests/cases) \
-	    > $(BANKS4)/forwarding4.log 2>&1 || { tail -20 $(BANKS4)/forwarding4.log; exit 1; }
-	tail -1 $(BANKS4)/forwarding4.log | grep -qx 'BENCH PASS' || { tail -20 $(BANKS4)/forwarding4.log; exit 1; }
-	tail -3 $(BANKS4)/forwarding4.log
+	status=0; \
+	for run in $(BANKS4_RUNS); do \
+	    log=$(BANKS4)/$$run.log; \
+	    $(call simulate_bench,$(BANKS4)/files.txt,ADAPT_NUM_BANKS=4,+test=$$run +period_ns=0.941 +cases=tests/cases) \
+	        > $$log 2>&1 && tail -1 $$log | grep -qx 'BENCH PASS' && tail -3 $$log || { tail -20 $$log; status=1; }; \
+	done; \
+	exit $$status
 
 # Whole runs, the lane first, because the top's levels check reads its
 # report. The top's layout goes on beside the lane's sign-off, and the checks

@@ -125,8 +125,10 @@ Second review
        0, and flops caught in their setup window feed the core metastable.
      - high
      - The reset that reaches synchronous-reset flops passes through two plain
-       flops, so it asserts and releases on a clock edge. The asynchronously
-       asserted copy only forces the AXI outputs low, until both have released.
+       flops that sample the asynchronously cleared pair, so it asserts and
+       releases on a clock edge and catches a pulse of any length. The
+       asynchronously asserted copy only forces the AXI outputs low, until both
+       have released.
      - ``+test=resets``: ``cfg_rst_n`` falling just before the edge that
        launches a table write, then a read-back of that and a neighbouring
        group

@@ -237,9 +237,10 @@ can be asserted and released in any order.
      - The TAP goes to Test-Logic-Reset with IDCODE selected, and its BIST
        request drops. A BIST already accepted runs to its end.
 
-``core_rst_n`` and ``cfg_rst_n`` each pass a synchronizer, so the block
-leaves reset two to three core edges after the pin rises, and each lane one
-core cycle after that. A normal bring-up is:
+``core_rst_n`` and ``cfg_rst_n`` each pass a synchronizer. The core side
+leaves reset on the fifth core edge after ``core_rst_n`` rises, and each lane
+one core cycle after that. The AXI slave and the registers leave reset on the
+fourth ``cfg_clk`` edge after ``cfg_rst_n`` rises. A normal bring-up is:
 
 1. Release ``cfg_rst_n`` and ``core_rst_n`` with ``core_clk`` and
    ``cfg_clk_en`` running.
@@ -276,8 +277,9 @@ Modes
      - 0
      - 0
      - a write of 1 to ``BIST_CONTROL`` over AXI or ``BIST_START`` over the
-       TAP. The run takes about 640 core cycles and leaves the macros at
-       zero.
+       TAP. The run takes 644 core cycles with 64-word macros and 1,284
+       with the 128-word macros of builds with 4 to 7 banks, and leaves
+       the macros at zero.
 
 There are 38 scan chains, four a lane and six in the top, on
 ``scan_in[37:0]`` and ``scan_out[37:0]``. They invert, because ASAP7's scan

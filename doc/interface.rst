@@ -70,7 +70,10 @@ so it takes each request once.
 
 ``core_rst_n`` and ``cfg_rst_n`` each pass through a synchronizer in the top.
 The reset that reaches the flip-flops both asserts and releases on a clock
-edge, two to three edges after the port changes. Each lane registers
+edge. The core reset asserts on the third ``core_clk`` edge after
+``core_rst_n`` falls and releases on the fifth after it rises. The cfg reset
+asserts on the second ``cfg_clk`` edge after ``cfg_rst_n`` falls and releases
+on the fourth after it rises. Each lane registers
 ``lane_rst_n`` once more, so a lane follows the top's core reset one core
 cycle later. A separate path asserts
 immediately and forces every AXI ready and valid output low, so no AXI
@@ -449,7 +452,13 @@ register, so a sample valid in cycle ``t`` gives its error sign in cycle
 The BIST inputs are registered at the lane's edge. ``bist_read`` in cycle ``t``
 makes the macros latch the address at the end of cycle ``t + 1``, and the fail
 bit of a bank that read a word other than all ``bist_data`` is set at the end
-of cycle ``t + 2``. While ``bist_mode`` is high the lane makes no update.
+of cycle ``t + 2``. An operation that passes S2 in cycle ``t`` completes only
+if ``bist_mode`` is low in cycles ``t``, ``t + 1`` and ``t + 2``. Otherwise it
+is dropped: it writes no macro, sends no update and is not forwarded. When
+``bist_mode`` is first high in cycle ``t``, the last operation to complete is
+the one granted in cycle ``t - 3``, which writes its macro at the end of cycle
+``t``. When it is first low again in cycle ``t``, the first is the one granted
+in cycle ``t``, which reads the word that the BIST left.
 
 Top ports
 ---------
@@ -733,12 +742,17 @@ Memory BIST
 A BIST is started by a write of 1 to ``BIST_CONTROL`` or through the TAP. Its
 start clears every adaptation enable once and clears the lanes' fail bits.
 Software can set an enable again during the run, but no lane updates while
-``bist_mode`` is high. The levels and the statistics still follow the samples
-of such a lane, since ``bist_mode`` holds only its updates. It runs March C- on all macros at once: up (write 0);
+``bist_mode`` is high. The banks still grant symbols during the run, and the
+update stage drops every operation that they grant, so the first update after
+the run builds on the zeros that the BIST leaves. The levels and the
+statistics still follow the samples of such a lane, since ``bist_mode`` holds
+only its updates. The BIST runs March C- on all macros at once: up (write 0);
 up (read 0, write 1); up (read 1, write 0); down (read 0, write 1); down
-(read 1, write 0); up (read 0).
-Each element takes one core cycle per address and operation, so a run of
-64-word macros takes 640 core cycles plus a few cycles of pipeline. When it
+(read 1, write 0); up (read 0). Each element takes one core cycle per address
+and operation. A run over macros of W words takes 1 + 10W + 3 core cycles
+(one clearing cycle, March C- and three cycles of pipeline), from the core
+edge at which ``running`` is set to the edge at which ``done`` rises: 644
+core cycles with 64-word macros and 1,284 with 128-word macros. When it
 ends, ``running`` falls, ``done`` rises and the fail bits hold the banks that
 read a wrong word. ``BIST_FAIL0`` and ``BIST_FAIL1`` are copied when a run ends,
 held until the next run ends and read as 0 while ``done`` is clear. A start
@@ -783,4 +797,8 @@ side executes only a request that rises while it is out of reset and idle. A
 request seen high when the core leaves reset, or while a BIST is running, is
 acknowledged without effect, and a new Update-DR of ``BIST_START`` is ignored
 while the TAP still sees the previous acknowledge. The fail bits are captured
-only when the synchronized ``done`` is high, and read as zeros otherwise.
+only when the synchronized ``done`` is high, and read as zeros otherwise. A
+core reset clears ``done`` but keeps the core's copy of the fail bits, which
+changes only when a run ends. A capture in the first two ``tck`` cycles after
+a core reset can therefore still give ``done`` with the finished run's fail
+bits.

@@ -45,14 +45,29 @@ Runs
        (R10), ``cfg_rst_n`` just before a table write is launched (S1), a core
        reset during a BIST started from the TAP with TCK stopped (R8, S3),
        ``trst_n`` during a BIST, IDCODE from the first TCK edge after
-       ``trst_n`` (R9), a one-cycle core reset in full traffic
+       ``trst_n`` (R9), a one-cycle core reset in full traffic. Then
+       ``cfg_rst_n`` low for exactly two core cycles at each offset from 0 to
+       6 core cycles after a skipped and after a doubled ``cfg_clk_en``, each
+       followed by reads of the reset values and by a W beat that must not
+       complete against an AW address taken before the pulse, and
+       ``core_rst_n`` low for exactly one core cycle at four placements in
+       the cycle, in traffic and during a BIST
    * - ``+test=bist``
      - March C- from AXI and from the TAP, with no fault and with a planted
        stuck-at read fault in one bank and in a whole lane; a BIST start
        clears the adaptation enables (S4); a table read through a planted
-       fault leaves the word as written
+       fault leaves the word as written. Then a BIST that ends under full
+       traffic on context 30 of every lane, with the enables set during the
+       run: the i-th update of each group after the run carries i times its
+       delta on zero, the table reads give the count of updates times the
+       delta, and the run lasts 1 + 10W + 3 core cycles within the
+       resolution of the status polling
    * - ``+test=tap``
-     - IDCODE, BYPASS, an unknown instruction as BYPASS, BIST_STATUS capture
+     - IDCODE, BYPASS, an unknown instruction as BYPASS, BIST_STATUS capture.
+       Then a BIST from the TAP with a planted read fault, followed by a core
+       reset with the Capture-DR of BIST_STATUS at each of the first six TCK
+       edges, for a one-cycle and a 60 ns pulse: every capture is the finished
+       run's result or all zeros
    * - ``+test=registers``
      - register map and reset values, DECERR and SLVERR, a read and a write
        of one register on the same edge, snapshot against counting, gear
@@ -85,8 +100,18 @@ sign-off's own draw of mutants covers those lines with the rest.
 
 A separate build with ``ADAPT_NUM_BANKS`` set to 4 (``make bench-banks4``)
 runs ``+test=forwarding4``: the lower and upper group of one bank on one
-context in consecutive cycles (review R3). Sign-off's bench can't make that
-build, because it takes no define.
+context in consecutive cycles (review R3). It also runs ``+test=bist_words``:
+taps written to groups 0 to 7 at contexts 0, 33 and 63, where groups 4 to 7
+are words 64 to 127 of the 128-word macros, then a BIST, after which every
+group reads zero and the run has lasted 1 + 10W + 3 = 1,284 core cycles
+within the resolution of the status polling, and a second BIST with a planted
+read fault in word 127 of one bank. Sign-off's bench can't make that build,
+because it takes no define.
+
+Sign-off takes at most 12 runs, so the reset-pulse, BIST-under-traffic and
+TAP-after-core-reset tests are part of the ``resets``, ``bist`` and ``tap``
+runs. Each can also be run alone (``+test=reset_pulses``,
+``+test=bist_traffic``, ``+test=bist_tap_reset``).
 
 Results
 -------
@@ -162,9 +187,10 @@ survivors of the control draws.
        ``s3_valid``, whose result no output takes
    * - ``stage2`` of the cfg reset synchronizer stuck at 1 in
        ``axi_enable`` (top draw, control)
-     - equivalent, because ``immediate_stage2`` is high only when
-       ``cfg_rst_n`` was high at the cfg edge before, and ``stage2`` then
-       holds that same sample
+     - ``+test=resets``, because ``stage2`` now rises two cfg edges after
+       ``immediate_stage2``, so the ready outputs would rise while the
+       registers are still in reset and the access in the first cycle after
+       the reset would be lost
 
 The ``tbl_rdata`` mutant was the hard one to see. The inverted flop also
 feeds its own hold path, so after ``tbl_done`` the bit toggles every core
@@ -186,3 +212,11 @@ The random runs saturate levels 0 and 1 downward and level 3 upward, and
 level 2 not at all, so the same kind of mutant in another level or
 direction would survive. Each lane is read with a phase slip at one offset
 only, and only lane 5 at every offset.
+
+The length of a BIST run is seen only through ``BIST_STATUS`` polling, so a
+run within about five cycles of 1 + 10W + 3 would pass. The BIST under
+traffic uses context 30 with ``neg`` 0 only. A zero-delay simulation can't
+show a reset pulse that misses a flop's setup or hold, so the one-cycle core
+reset passes on the old synchronizer too, and only the cfg pulses in the gap
+of a phase change tell the two apart. The TAP captures are tested on rising
+TCK edges 0 to 5 at the bench's 20 ns TCK and one fault location.

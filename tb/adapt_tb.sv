@@ -197,12 +197,18 @@ module adapt_tb;
   `include "control_tests.svh"
   `include "datapath_tests.svh"
   `include "zero_error_tests.svh"
+  `include "bist_tests.svh"
+  `include "reset_tests.svh"
 
   // Reset and run selection
   // Each run is started from a process of its own, so the simulator builds
-  // one function per run rather than a single one holding every run.
+  // one function per run rather than a single one holding every run. Sign-off
+  // takes at most 12 runs, so the resets, bist and tap runs also run the
+  // reset-pulse, BIST-under-traffic and TAP-after-core-reset tests, which
+  // can be selected alone as well.
   typedef enum int {RUN_NONE, RUN_VIRUS, RUN_FORWARDING, RUN_FORWARDING4, RUN_RANDOM, RUN_SPANS, RUN_TABLE,
-                    RUN_RESETS, RUN_BIST, RUN_TAP, RUN_REGISTERS, RUN_ZERO_ERROR} run_t;
+                    RUN_RESETS, RUN_BIST, RUN_TAP, RUN_REGISTERS, RUN_ZERO_ERROR,
+                    RUN_BIST_WORDS, RUN_BIST_TRAFFIC, RUN_RESET_PULSES, RUN_BIST_TAP_RESET} run_t;
 
   string test_name;
   run_t  run_selected = RUN_NONE;
@@ -244,6 +250,10 @@ module adapt_tb;
       "tap": run_selected = RUN_TAP;
       "registers": run_selected = RUN_REGISTERS;
       "zero_error": run_selected = RUN_ZERO_ERROR;
+      "bist_words": run_selected = RUN_BIST_WORDS;
+      "bist_traffic": run_selected = RUN_BIST_TRAFFIC;
+      "reset_pulses": run_selected = RUN_RESET_PULSES;
+      "bist_tap_reset": run_selected = RUN_BIST_TAP_RESET;
       default: begin
         fail($sformatf("unknown run '%s', give +test=NAME", test_name));
         run_done = 1'b1;
@@ -294,18 +304,21 @@ module adapt_tb;
   initial begin
     wait (run_selected == RUN_RESETS);
     run_test_resets();
+    run_test_reset_pulses();
     run_done = 1'b1;
   end
 
   initial begin
     wait (run_selected == RUN_BIST);
     run_test_bist();
+    run_test_bist_traffic();
     run_done = 1'b1;
   end
 
   initial begin
     wait (run_selected == RUN_TAP);
     run_test_tap();
+    run_test_bist_tap_reset();
     run_done = 1'b1;
   end
 
@@ -318,6 +331,30 @@ module adapt_tb;
   initial begin
     wait (run_selected == RUN_ZERO_ERROR);
     run_test_zero_error();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_BIST_WORDS);
+    run_test_bist_words();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_BIST_TRAFFIC);
+    run_test_bist_traffic();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_RESET_PULSES);
+    run_test_reset_pulses();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_BIST_TAP_RESET);
+    run_test_bist_tap_reset();
     run_done = 1'b1;
   end
 
