@@ -35,8 +35,9 @@ includes. Outputs and logs go to ``build/checks`` (``CHECK_OUT``).
      - at most 35% of cells
      - latest DEF of each level
    * - ``skew``
-     - spread of register clock arrivals, in the lane and through the
-       hierarchy
+     - spread of clock arrivals over the registers of the core tree
+       (``core_clk`` and ``cfg_clk``), in the lane and through the
+       hierarchy, with the macros' offset beside it
      - 80 ps in a lane, 100 ps through the hierarchy
      - routed netlists and SPEF, else the latest placed database
    * - ``flat-timing``
@@ -168,21 +169,42 @@ give the same figure for a pin. ``clock_arrivals`` keeps the first clock that
 reaches a pin and returns a dict of pin and arrival, while
 ``clock_arrivals_by_clock`` returns such a dict for each clock.
 ``make skew`` runs it at SS and at FF, one session each, for the lane and for
-the hierarchy. Skew is the spread between the earliest and the latest register
-of a clock. Macros are not registers here, because their early clock is
-intended, and their offset from the register mean is printed beside it. Clock
-gates and the test clock (``tck``, asynchronous to the core) are left out.
+the hierarchy.
+
+Skew is the spread between the earliest and the latest register on the core
+clock tree. At the top that tree carries two clocks. The registers behind the
+``u_cfg_gate_*`` gates are timed on ``cfg_clk``, which is generated on the
+gates' outputs, and every other register on ``core_clk``. They exchange data
+in one cycle, so both count in one figure. The timer gives a ``cfg_clk``
+register its whole path from the ``core_clk`` pin through the gate, so the
+two clocks' arrivals compare directly. For example, the clock paths of a
+full timing report to ``u_axi_slave.address_held``, from the ``core_clk`` pin
+through ``u_cfg_gate_slave``, end at the early and late arrivals that the
+check reads for that register. The lane has ``core_clk`` alone. A ``NOTE`` line gives each clock's spread on its
+own.
+
+The figure counts registers only. The macros are clocked early on purpose, so
+their clock pins stay out of the spread, and the verdict line gives their
+offset from the register mean beside the figure, over both clock pins of
+every macro (16 in the lane, 128 through the hierarchy). Clock gates and the
+test clock (``tck``, asynchronous to the core) are left out. Any other clock
+that reaches a register fails the check, so that a new clock cannot drop out
+of the figure unseen.
 
 In the lane, the script reads the routed lane, taking the netlist and SPEF of
 the sign-off run when there is one and the layout's ``final`` views
-otherwise. Before routing it falls back to ``clock.odb`` or ``place.odb``
-with estimated wires, and says so. Through the hierarchy it links the top's
-netlist with the routed lane netlist and reads the lane SPEF on each of the
-eight instances. Until the top is routed, its netlist comes from its clock
-tree database (written out as Verilog into ``build/checks``), else from its
-placed netlist, and the top's own wires are not annotated. The verdict line
-says which. A placed top has no clock tree, so its figure shows how far the
-top's tree still has to go rather than a result.
+otherwise. Before routing it falls back to ``clock.def`` or ``place.def``
+with estimated wires, and says so. Through the hierarchy, once the top is
+routed, it reads the design flat with the stitched SPEF that flat timing uses
+(see `Flat timing`_), each level's views again from its sign-off run where
+that run has them and from the layout otherwise. Until the top is routed, its
+netlist comes from its clock tree database (written out as Verilog into
+``build/checks``), else from its placed netlist. The lane's SPEF is then
+read on each of the eight instances, and the top's own wires are not
+annotated. The verdict line says which. A placed top has no clock tree,
+so its figure shows how far the top's tree still has to go rather than a
+result. The eight lane instances' own spreads and mean arrivals are printed
+as ``NOTE`` lines.
 
 Flat timing
 -----------
@@ -482,12 +504,12 @@ Bad inputs
 
 A bad input is caught only when its check runs to the end. The check must
 exit with status 1 and print its own ``FAIL`` line for the item, such as
-``FAIL skew adapt_lane SS: 246.9 ps worst``, and that line must match the
-pattern ``bad_verdict_NAME`` in ``checks.mk``. A pass, a crash, a Python
-traceback, a missing input or a session that stops without a verdict is not a
-catch, and ``make checks-bad`` then fails and names the check. A timing
-session that crashes keeps its own exit status for this reason, where other
-failures of a session exit with 1.
+``FAIL skew adapt_lane SS: 153.2 ps over 3714 registers``, and that line
+must match the pattern ``bad_verdict_NAME`` in ``checks.mk``. A pass, a
+crash, a Python traceback, a missing input or a session that stops without
+a verdict is not a catch, and ``make checks-bad`` then fails and names the
+check. A timing session that crashes keeps its own exit status for this
+reason, where other failures of a session exit with 1.
 
 Every bad input is made by ``make checks-bad`` itself, so the target runs from
 an empty check folder. The bad input of flat timing is made from the stitched

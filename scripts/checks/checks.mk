@@ -175,7 +175,7 @@ expect_failure = $(1) > $(BAD)/$(2).log 2>&1; result=$$?; \
 # Verdict lines of the bad inputs, as extended regular expressions after "FAIL "
 bad_verdict_count = count adapt_lane: [0-9,]+ instances as placed
 bad_verdict_slvt = slvt adapt_lane: [0-9.]+% SLVT of
-bad_verdict_skew = skew adapt_lane SS: [0-9.]+ ps worst
+bad_verdict_skew = skew adapt_lane SS: [0-9.]+ ps over [0-9]+ registers
 bad_verdict_flat-timing = flat-timing SS func: setup WNS -[0-9.]+ ps
 bad_verdict_ir-clock = ir-clock (lane|top) buffers \(.*\) at 1x: [0-9.]+% of
 bad_verdict_scan-shift = scan-shift adapt_lane: chain [0-9]+: (no shifted pattern|pattern after)

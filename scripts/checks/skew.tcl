@@ -1,4 +1,4 @@
-# Clock skew among registers, in the lane and through the hierarchy
+# Clock skew over the registers of the core clock tree, in the lane and through the hierarchy
 
 set check skew
 source scripts/checks/flat_design.tcl
@@ -88,44 +88,76 @@ if {![llength $registers]} {
     fail "$label: no register clock pins found"
 }
 set corner [check_corner]
-set worst 0.0
-set words {}
 set by_clock [clock_arrivals_by_clock $corner $registers]
 if {![dict exists $by_clock core_clk]} {
     fail "$label: core_clk reaches no register at $corner"
 }
-dict for {clock arrivals} $by_clock {
-    # The test clock is asynchronous to the core and has no skew target.
-    if {$clock eq "tck"} {
+
+# Core tree
+# The registers behind the u_cfg_gate_* gates are timed on cfg_clk, but they
+# hang on core_clk's tree and exchange data with its registers in one cycle, so
+# both clocks count in one spread. The timer's cfg_clk arrival includes the
+# source latency from the core_clk pin through the gate. The test clock is
+# asynchronous to the core and has no skew target.
+set tree_clocks {core_clk cfg_clk}
+dict for {clock clock_arrivals} $by_clock {
+    if {$clock ni $tree_clocks && $clock ne "tck"} {
+        fail "$label: $clock reaches [dict size $clock_arrivals] registers and is neither on the core tree nor tck"
+    }
+}
+set arrivals {}
+set counts {}
+foreach clock $tree_clocks {
+    if {![dict exists $by_clock $clock]} {
         continue
     }
-    lassign [spread [dict values $arrivals]] skew low high mean
-    set worst [expr {max($worst, $skew)}]
-    lappend words [format "%s %s %.1f ps over %d registers" [string toupper $corner] $clock $skew [dict size $arrivals]]
-    if {$clock eq "core_clk"} {
-        set macro_arrivals [clock_arrivals_by_clock $corner $macros]
-        if {[dict exists $macro_arrivals core_clk]} {
-            set offsets [lmap time [dict values [dict get $macro_arrivals core_clk]] { expr {$time - $mean} }]
-            puts [format "NOTE skew %s: %s macro clock pins %+.1f to %+.1f ps from the register mean (%d pins)" \
-                $label [string toupper $corner] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
-                [llength $offsets]]
+    set clock_arrivals [dict get $by_clock $clock]
+    lassign [spread [dict values $clock_arrivals]] skew low high mean
+    puts [format "NOTE skew %s: %s %s alone %.1f ps over %d registers, %.1f to %.1f ps" $label \
+        [string toupper $corner] $clock $skew [dict size $clock_arrivals] $low $high]
+    set arrivals [dict merge $arrivals $clock_arrivals]
+    lappend counts "[dict size $clock_arrivals] of $clock"
+}
+lassign [spread [dict values $arrivals]] skew low high mean
+
+# Macro clock pins
+# A macro's read and write clock pins share one net, and the timer counts only
+# the read clock as a register clock pin, so every clock pin of each macro is
+# taken here.
+set macro_pins {}
+foreach cell [get_cells -of_objects $macros] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_clock]} {
+            lappend macro_pins $pin
         }
     }
 }
+set macro_arrivals {}
+dict for {clock clock_arrivals} [clock_arrivals_by_clock $corner $macro_pins] {
+    if {$clock in $tree_clocks} {
+        set macro_arrivals [dict merge $macro_arrivals $clock_arrivals]
+    }
+}
+if {![dict size $macro_arrivals]} {
+    fail "$label: no macro clock pin on the core tree at $corner"
+}
+set offsets [lmap time [dict values $macro_arrivals] { expr {$time - $mean} }]
 
 # Per lane instance, for the hierarchy
 if {$scope ne "lane"} {
     foreach lane $lanes {
-        set times [dict values [dict filter [dict get $by_clock core_clk] key $lane/*]]
+        set times [dict values [dict filter $arrivals key $lane/*]]
         if {[llength $times]} {
-            lassign [spread $times] skew low high mean
+            lassign [spread $times] lane_skew lane_low lane_high lane_mean
             puts [format "NOTE skew %s: %s %s %.1f ps inside, mean arrival %.1f ps" $label [string toupper $corner] \
-                $lane $skew $mean]
+                $lane $lane_skew $lane_mean]
         }
     }
 }
 
-set passed [expr {$worst <= $limit}]
-puts [format "%s skew %s %s: %.1f ps worst (%s), at most %.0f ps; %s" [expr {$passed ? "PASS" : "FAIL"}] $label \
-    [string toupper $corner] $worst [join $words ", "] $limit $basis]
+set passed [expr {$skew <= $limit}]
+puts [format "%s skew %s %s: %.1f ps over %d registers (%s), macro clock pins %+.1f to %+.1f ps from the register\
+    mean (%d pins, not in the spread), at most %.0f ps; %s" [expr {$passed ? "PASS" : "FAIL"}] $label \
+    [string toupper $corner] $skew [dict size $arrivals] [join $counts ", "] [tcl::mathfunc::min {*}$offsets] \
+    [tcl::mathfunc::max {*}$offsets] [llength $offsets] $limit $basis]
 exit [expr {!$passed}]
