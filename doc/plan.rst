@@ -125,7 +125,8 @@ carry no synchronizer.
 
 ``tck`` is asynchronous. Its only crossings into the core domain are the BIST
 request and its acknowledge, each through a two-flop synchronizer, and the
-BIST status, which is held while the synchronized done bit is high.
+BIST fail bits. Those change only at the end of a run, after the synchronized
+done bit has been low for the whole run, and a core reset leaves them alone.
 
 .. list-table:: Timing budgets
    :header-rows: 1
@@ -204,9 +205,10 @@ Resets and modes
 Each of the three resets acts on its own domain, and the specification says
 what each does alone. The core and cfg resets are synchronized so that they
 both assert and release on a clock edge, because every flop behind them has a
-synchronous reset (ASAP7's scan flops have no reset pin). An asynchronously
-asserted copy of the cfg reset only forces the AXI ready and valid outputs
-low. ``trst_n`` clears the TAP directly.
+synchronous reset (ASAP7's scan flops have no reset pin). The pin clears a
+flop pair asynchronously, so a pulse of any length is caught, and two plain
+flops behind that pair give the synchronous reset. The pair's output, which
+is asserted at once, only forces the AXI ready and valid outputs low. ``trst_n`` clears the TAP directly.
 
 The three modes are ``func``, ``shift`` (scan load and unload at 100 MHz,
 ``test_mode`` high, clock gates transparent) and ``mbist`` (macro inputs from
