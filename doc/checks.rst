@@ -401,8 +401,9 @@ items:
 
 Fill, decap and tap cells are left out of the cluster item, and so are the
 port margins beside the lanes, which hold only port buffers and taps. The
-line gives the worst distance with its cell and cluster. On the development
-layouts the lane reads 24.91 um in 16 clusters and the top 23.38 um in 42.
+line gives the worst distance with its cell and cluster. On the placed
+layouts of commit 878baf6 the lane reads 21.19 um in 20 clusters and the top
+23.50 um in 42.
 Both levels' plans place their clusters at most 24 um from any cell, before
 the clusters move off the macros onto free rows.
 

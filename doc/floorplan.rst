@@ -642,23 +642,23 @@ changed net stays short.
      - Lane
      - Top
    * - instances as placed, without spares (``make count``)
-     - 23,988
-     - 43,683, plus 8,005 port buffers
+     - 24,552
+     - 43,536, plus 8,005 port buffers
    * - clusters (dense)
-     - 20 (11)
-     - 42 (10)
+     - 20 (12)
+     - 42 (11)
    * - spares
-     - 288 (1.20%)
-     - 418 (0.96%)
+     - 296 (1.21%)
+     - 422 (0.97%)
    * - tie cells
-     - 51
+     - 52
      - 84
    * - cluster grid
      - 10 x 2 over the core
      - 5 along each channel, 7 along the strip
    * - farthest cell from a cluster centre, as placed
-     - 21.3 um
-     - 23.4 um in the channels and the strip
+     - 21.2 um
+     - 23.5 um in the channels and the strip
 
 The lane's grid pitch is 17.1 um by 25.9 um, so a cell is at most 8.5 um and
 13.0 um from its cluster's point, 21.5 um in all. The top's channels are 8.64
@@ -666,14 +666,16 @@ um tall and 179.3 um wide, so five clusters a channel leave at most 17.9 um
 and 4.3 um, and the 21.6 um strip needs seven. Points that fall on a macro
 move sideways to the nearest row, up to 6 um. With eight columns that left a
 cell at the south edge between banks 2 and 3 25.6 um from a cluster, so the
-lane has ten, and reaches 21.3 um as placed. The cells in the margins beside
+lane has ten, and reaches 21.2 um as placed. The cells in the margins beside
 the lanes are the exception, port buffers and a few hold buffers, up to 73 um
 from a cluster at the south end of lane 7's margin, which has no channel below
 it. The floorplan check (``make check-floorplan``) measures the distance on
 the placed layout and allows 25 um outside the margins. Counts come from the
-final layouts of the release 1.4 development build
-(runs/release_1_4_development.rst) and the placement stage's
-``place_spares.rpt``.
+layouts of commit 878baf6 (runs/release_1_4_development.rst): ``make count``
+on the final layouts, the placement stage's ``place_spares.rpt`` and ``make
+check-floorplan`` on the placed ones. Which clusters take the dense mix
+follows the placed register centres, so their number can move by one from
+layout to layout.
 
 Mix
 ~~~
