@@ -11,10 +11,22 @@ on the same edge.
 Release 1.4
 -----------
 
-Release 1.4 lays out release 1.3's function anew. A symbol whose error is
-exactly zero does not move its level (``doc/interface.rst``, Error and
-context), as in release 1.3, and everything else that the chip sees is as
-in releases 1.2 and 1.3:
+Release 1.4 lays out release 1.3's function anew, with four repairs that
+the chip can see (``doc/interface.rst``):
+
+* each reset takes a pulse of any length and placement, and the block leaves
+  it two edges of the reset's own clock later than before (Clocks and
+  resets);
+* in builds with 4 to 7 banks the BIST covers all 128 words of the macros and
+  takes 1,284 core cycles (Memory BIST);
+* the first updates after a BIST that ends under traffic build on the zeros
+  that it leaves (Memory BIST);
+* a capture of ``BIST_STATUS`` over the TAP just after a core reset gives the
+  finished run's result or zeros (Test access port).
+
+A symbol whose error is exactly zero does not move its level (Error and
+context), as in release 1.3, and everything else that the chip sees is as in
+releases 1.2 and 1.3:
 
 * the pins, outline, port budgets and supply of both levels;
 * the update port, the 6-cycle latency and 32 updates per lane and cycle;

@@ -274,7 +274,11 @@ error unit (``lane_error_context``), which release 1.3 had made as a signed-off
 ECO on release 1.2's layout (runs/release_1_3_eco.rst). Its patches were applied
 to the RTL, the testbench and the model as they stood, and the model wrote the
 vectors again. The rule needed a new layout to come into the base from which
-later ECOs start, and nothing else in the RTL changed.
+later ECOs start. Four repairs, each with a failing test, came into the same
+layout: the BIST address counter covers the 128-word macros of builds with 4
+to 7 banks, the reset synchronizers catch a pulse of any length, the update
+stage drops operations granted during a BIST, and the BIST fail copy is kept
+through a core reset for the TAP. Nothing else in the RTL changed.
 
 .. list-table:: Outlines at the freeze
    :header-rows: 1

@@ -150,6 +150,17 @@ survivor of each control draw (see Mutants below). ``make bench-lane`` took
 runs, the new traffic included, on the synthesized and final netlists of
 both levels, and all 20 items passed at each level.
 
+On commit 878baf6, with the repairs of release 1.4 and their tests, the
+eleven runs pass at both levels, and so do both runs of the 4-bank build.
+Coverage passes at both levels, the lane's lines and branches at 100% and the
+top's at 99.4% and 94.0%. The mutant draws catch 30 of 30 over all modules at
+both levels, and 18 of 20 in control logic at the lane and 19 of 20 at the
+top, where every survivor is an equivalent mutant (see Mutants below).
+Sign-off's ``gatesim`` ran all eleven runs on the synthesized and final
+netlists of both levels, and all 22 items passed at each level. These
+figures come from the whole sign-off runs made with ``--record``
+(runs/release_1_4_development.rst).
+
 Mutants
 -------
 
@@ -158,7 +169,10 @@ each level. At the lane a mutant sits in all eight lane instances alike, and
 at the top in one instance. The table gives the mutants that survived the
 draws on commit 4ca7c17 and what catches each of them now. Two of them are
 equivalent, because no input sequence can show them, and they stay
-survivors of the control draws.
+survivors of the control draws. The draws on commit 878baf6 keep the bank 0
+read-enable mutant at the lane and add two more survivors, one at each level,
+which are equivalent too and are listed last. Their reasons are argued from
+the RTL, not proved.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +205,19 @@ survivors of the control draws.
        ``immediate_stage2``, so the ready outputs would rise while the
        registers are still in reset and the access in the first cycle after
        the reset would be lost
+   * - ``!bist_mode`` stuck at 1 in bank 5's write-back valid (lane draw,
+       control)
+     - equivalent, because the only operation that it keeps is the one in S4
+       in the first cycle of ``bist_mode``. Its macro write goes to the BIST,
+       the update port drops it while ``bist_mode`` is high, and the only
+       operations that it could forward to are in S3 in that cycle, which the
+       S4 term drops
+   * - lane 6, bank 1 ``s3_valid`` not cleared by the lane reset (top draw,
+       control)
+     - equivalent, because a lane reset lasts at least two core cycles. A
+       stale ``s3_valid`` in the first of them only makes a macro read, S4 is
+       held in reset, and the grant and table request behind ``s3_valid`` are
+       low from the second cycle on
 
 The ``tbl_rdata`` mutant was the hard one to see. The inverted flop also
 feeds its own hold path, so after ``tbl_done`` the bit toggles every core

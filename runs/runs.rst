@@ -420,3 +420,11 @@ Runs
      - none at the top's global route before or after repair, no seed
      - ``drc`` passed at both levels, 0 router violations
      - 8,846 and 89,066 die; lane 32.7 mW; lane 23,988 and top 43,833 instances with 288 and 418 spares
+   * - release 1.4 development build with the four RTL repairs, both levels (commits 2a6eeac and 878baf6, runs/release_1_4_development.rst)
+     - whole sign-off runs with ``--record``: SIGNOFF PASS at both levels, every own check and ``ir-clock`` pass
+     - lane +20.3, top +43.6 (SS); flat +25.6
+     - 0
+     - lane +8.8, top +12.3 (FF); flat FF +10.5
+     - none at the top's global route before or after repair, no seed
+     - 0 on 36 and 180 windows, 0 router violations
+     - 8,846 and 89,066 die; lane 33.1 mW, top 280.6 mW; lane 24,552 and top 43,536 instances with 296 and 422 spares
