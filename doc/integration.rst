@@ -361,17 +361,16 @@ in ``build/signoff-full`` and writes ``build/handoff/ir_report.rst`` with a
 drop map, per lane instance and at the clock cells, at virus power and at
 1.25 times. The top's analysis stands for each lane by one node a rail,
 joined to the ends and the middle of the lane's M6 supply pins, so every
-clock buffer of a lane reads the same top drop. In the release 1.3 run
-(``runs/release_1_3_signoff.rst``, table in ``runs/ir_report.rst``) the worst lane
-instance is ``u_lane7`` on ``VDD``, 1.25% of the 0.7 V supply at virus power
-and 1.56% at 1.25 times (lane 0.46% and top 0.79%). The worst clock buffer,
-``u_lane3/clkbuf_leaf_79_core_clk`` on ``VSS``, reads the same 1.25% and
-1.56% (lane 0.45% and top 0.80%), against the 1.8% that the design keeps
-under the 2% target. The top's own clock buffers and gates read 0.92% at
-1.25 times.
+clock buffer of a lane reads the same top drop. In the release 1.4 run
+(``runs/release_1_4_signoff.rst``, table in ``runs/ir_report.rst``) the worst
+lane instance is ``u_lane7`` on ``VDD``, 1.22% of the 0.7 V supply at virus
+power and 1.53% at 1.25 times (lane 0.44% and top 0.78%). The worst clock
+buffer, ``u_lane7/clkbuf_0_core_clk`` on ``VDD``, reads the same 1.22% and
+1.53%, against the 1.8% that the design keeps under the 2% target. The top's
+own clock buffers and gates read 0.88% at 1.25 times.
 
-Release 1.3 (commit fc8f577) has SIGNOFF PASS at both levels in ``signoff run
---release``, in one ``make signoff`` from an empty build folder, and the
-project's own checks pass on that build (``runs/release_1_3_signoff.rst``).
+Release 1.4 (commit eb9ea3a) has SIGNOFF PASS at both levels in ``signoff
+run --release``, in one ``make signoff`` from an empty build folder, and the
+project's own checks pass on that build (``runs/release_1_4_signoff.rst``).
 The README's table of targets gives the figures, and ``signoff/pending``
 lists every open item (none).

@@ -428,3 +428,11 @@ Runs
      - none at the top's global route before or after repair, no seed
      - 0 on 36 and 180 windows, 0 router violations
      - 8,846 and 89,066 die; lane 33.1 mW, top 280.6 mW; lane 24,552 and top 43,536 instances with 296 and 422 spares
+   * - release 1.4, both levels laid out again with the four RTL repairs (commit eb9ea3a, runs/release_1_4_signoff.rst)
+     - one ``make signoff`` from an empty build folder with both whole runs as release runs: final DEFs byte for byte as the development build, SIGNOFF PASS at both levels, records 18 of 18 and 19 of 19, every own check passes and fails its bad input; 96 minutes, exit status 0
+     - lane +20.3, top +43.6 (SS); flat +25.6
+     - 0
+     - lane +8.8, top +12.3 (FF); flat FF +10.5
+     - none at the top's global route before or after repair, no seed
+     - 0 on 36 and 180 windows, 0 router violations
+     - 89,066 die; lane 33.1 mW, top 280.6 mW; drop 1.53% at 1.25 times at the worst lane clock buffer, both levels
