@@ -262,6 +262,48 @@ task automatic pulses_core(input real fraction, input bit bist_running);
     control_write(reg_gear(2, gear), GEAR_RESET[gear]);
 endtask
 
+// core_rst_n low for half a core cycle, from a quarter cycle after a core
+// edge, with every enable of CONTROL set, and a phase change on either side
+// of it. A pulse with no core edge inside it gives the shortest core reset,
+// two core cycles, which a one-cycle pulse also gives when its fall meets the
+// synchronizer's first plain flop in its setup window and resolves late. A
+// skipped enable leaves three core cycles between two cfg edges, so at some
+// delay the whole core reset falls between cfg edges, and the enables must
+// clear all the same. The pulse falls after the core edge that is delay
+// edges after E0, and the phase input is held from the fourth cycle after E0,
+// so the core reset, which asserts on the third edge after the fall, moves
+// across the change as the delay goes from 0 to 7.
+task automatic pulses_core_phase(input bit doubled, input int delay);
+  string what;
+
+  what = $sformatf("core_rst_n for half a cycle, %0d edges after E0, %s enable", delay,
+                   doubled ? "doubled" : "skipped");
+  control_write(REG_CONTROL, 32'hFF);
+  control_check(REG_CONTROL, 32'hFF, 32'hFF, {what, ": CONTROL before the reset"});
+
+  cfg_sample_phase();
+  while (control_phase_value !== doubled)
+    cfg_sample_phase();
+  fork
+    begin
+      @(posedge core_clk);
+      repeat (delay) @(posedge core_clk);
+      #(0.25 * period_ns);
+      core_rst_n = 1'b0;
+      #(0.5 * period_ns);
+      core_rst_n = 1'b1;
+    end
+    begin
+      repeat (4) cfg_sample_phase();
+      control_phase_stuck = 1'b1;
+      cfg_sample_phase();
+      control_phase_stuck = 1'b0;
+    end
+  join
+  pulses_core_wait(what);
+  control_check(REG_CONTROL, 32'h0, 32'hFF, {what, ": CONTROL"});
+endtask
+
 task automatic run_test_reset_pulses();
   control_measure_clock();
   tap_reset_trst();
@@ -272,6 +314,11 @@ task automatic run_test_reset_pulses();
   for (int doubled = 0; doubled <= 1; doubled++)
     for (int offset = 0; offset <= 6; offset++)
       pulses_cfg(doubled, offset);
+
+  // core_rst_n across both phase changes
+  for (int doubled = 0; doubled <= 1; doubled++)
+    for (int delay = 0; delay <= 7; delay++)
+      pulses_core_phase(doubled, delay);
   control_phase_give_back();
 
   // core_rst_n at four places in the cycle
