@@ -207,8 +207,14 @@ $(TOP_LAYOUT)/clock.sha: FORCE $(LANE_VIEWS)/adapt_lane_ss.lib
 $(TOP_LAYOUT)/clock.odb: $(TOP_LAYOUT)/clock.sha $(TOP_LAYOUT)/place.odb
 	$(call run_stage,flow/adapt_top/clock.tcl,$(@D)/clock.log)
 
-$(TOP_LAYOUT)/route.sha: FORCE
-	$(call stamp,$(TOP_FLOW) flow/adapt_top/route.tcl,$(LAYOUT))
+# The lane's metal outside its outline, which the top's router keeps clear of
+$(TOP_LAYOUT)/lane_edge_metal.tcl: $(LANE_LAYOUT)/final.gds $(LANE_LAYOUT)/final.def flow/common/lane_edge_metal.py
+	@mkdir -p $(@D)
+	klayout -zz -rd gds_file=$(LANE_LAYOUT)/final.gds -rd def_file=$(LANE_LAYOUT)/final.def -rd out_file=$@ \
+	    -r flow/common/lane_edge_metal.py
+
+$(TOP_LAYOUT)/route.sha: FORCE $(TOP_LAYOUT)/lane_edge_metal.tcl
+	$(call stamp,$(TOP_FLOW) flow/adapt_top/route.tcl $(TOP_LAYOUT)/lane_edge_metal.tcl,$(LAYOUT))
 
 $(TOP_LAYOUT)/route.odb: $(TOP_LAYOUT)/route.sha $(TOP_LAYOUT)/clock.odb
 	$(call run_stage,flow/adapt_top/route.tcl,$(@D)/route.log)

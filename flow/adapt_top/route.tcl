@@ -19,6 +19,42 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.0
 
+# Lane metal outside the lane's outline
+# The lane's grid vias on its top and bottom rails reach up to 23 nm past the
+# outline, where the lane's abstract shows nothing, and a wire of the top
+# could end at a via 14 nm from one of them. An obstruction over each such
+# shape of every lane keeps the top's wires at the layer's spacing from it.
+# lane_edge_metal.tcl is made from the routed lane's GDS. The lanes are
+# placed unturned, so a shape moves by its lane's origin.
+source [expr {[info exists ::env(LANE_EDGE_METAL)] ? $::env(LANE_EDGE_METAL) : "$out/lane_edge_metal.tcl"}]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set obstructions 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "adapt_lane"} {
+        continue
+    }
+    if {[$inst getOrient] ne "R0"} {
+        error "[$inst getName] is placed [$inst getOrient]; lane_edge_metal.tcl holds unturned shapes"
+    }
+    lassign [$inst getOrigin] origin_x origin_y
+    foreach shape $lane_edge_metal {
+        lassign $shape layer_name x1 y1 x2 y2
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "lane_edge_metal.tcl names $layer_name, which the technology lacks"
+        }
+        odb::dbObstruction_create $block $layer \
+            [expr {$origin_x + round($x1 * $dbu)}] [expr {$origin_y + round($y1 * $dbu)}] \
+            [expr {$origin_x + round($x2 * $dbu)}] [expr {$origin_y + round($y2 * $dbu)}]
+        incr obstructions
+    }
+}
+puts "Lane edge metal: $obstructions obstructions"
+if {$obstructions == 0} {
+    error "no lane edge metal to obstruct"
+}
+
 # The stage keeps the router's own draw. ROUTE_SEED draws again, only to show
 # that a clean route does not rest on one draw (run record: the top's route
 # at its cause).
