@@ -12,7 +12,8 @@ CHECK_THREADS ?= 3
 CHECK_TIMER = openroad -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_ENV = LAYOUT_DIR=$(CHECK_LAYOUT) SIGNOFF_FULL=$(CHECK_SIGNOFF)
 
-.PHONY: checks checks-beside-signoff checks-bad count slvt skew flat-timing ir-clock scan-shift four-state check-views
+.PHONY: checks checks-beside-signoff checks-bad count slvt skew flat-timing ir-clock scan-shift four-state check-views \
+        metal-spacing
 
 # A timing script with its log, showing the verdict lines. A script that stops
 # without one fails with a pointer to its log. A session that crashes keeps its
@@ -89,6 +90,9 @@ check_scan_shift = ( status=0; \
     python3 $(CHECKS)/scan_shift.py adapt_top --layout $(CHECK_LAYOUT) --out $(CHECK_OUT)/scan-shift/adapt_top \
         --simulate "$(SIMULATE)" || status=1; \
     exit $$status )
+# Gaps on M1 to M3 at every edge, long or short, over each level's whole GDS
+check_metal_spacing = python3 $(CHECKS)/metal_spacing.py adapt_lane=$(CHECK_LAYOUT)/adapt_lane/final.gds \
+    adapt_top=$(CHECK_LAYOUT)/adapt_top/final.gds --out $(CHECK_OUT)/metal-spacing
 check_four_state = python3 $(CHECKS)/four_state.py --simulate "$(SIMULATE)" --netlists $(CHECK_LAYOUT) \
     --out $(CHECK_OUT)/four-state
 
@@ -119,6 +123,9 @@ check-views:
 four-state:
 	@$(check_four_state)
 
+metal-spacing:
+	@$(check_metal_spacing)
+
 # Every check but the drop at the clock buffers, each run even when an earlier
 # one fails, setting status
 check_beside_signoff = $(check_count) || status=1; \
@@ -127,7 +134,8 @@ check_beside_signoff = $(check_count) || status=1; \
     $(check_flat_timing) || status=1; \
     mkdir -p $(VIEWS_OUT); $(check_views) || status=1; \
     $(check_scan_shift) || status=1; \
-    $(check_four_state) || status=1;
+    $(check_four_state) || status=1; \
+    $(check_metal_spacing) || status=1;
 
 # The same checks beside a running sign-off of the top. The top's
 # extraction comes first in that run, so the checks wait
@@ -183,6 +191,7 @@ bad_verdict_scan-shift-spare = scan-shift adapt_lane: chain [0-9]+: spare flop [
 bad_verdict_floorplan = spare_clusters: [0-9]+ clusters, worst [0-9.]+ um
 bad_verdict_four-state = four-state: control outputs unknown in [0-9]+ of
 bad_verdict_views = views: adapt_lane FF: [0-9]+ arcs, most optimistic
+bad_verdict_metal-spacing = metal-spacing metal_tip_gap M3: 1 gaps under 18 nm, 14.0 nm at
 bad_verdict_release-layouts = release layout build/layout/adapt_lane/final.def: [0-9a-f]+, the release has
 
 # The lane's routed views with one leaf clock net 200 times slower, with SE
@@ -261,4 +270,8 @@ checks-bad:
 	$(call expect_failure,$(bad_views),views); \
 	$(call expect_failure,python3 $(CHECKS)/layout_hashes.py $(CHECK_CASES)/release_layouts_bad.sha256 \
 	    --only adapt_lane,release-layouts); \
+	python3 $(CHECKS)/make_bad.py boxes $(CHECK_CASES)/metal_tip_gap.txt $(BAD)/metal-spacing/metal_tip_gap.gds \
+	    || status=1; \
+	$(call expect_failure,python3 $(CHECKS)/metal_spacing.py metal_tip_gap=$(BAD)/metal-spacing/metal_tip_gap.gds \
+	    --out $(BAD)/metal-spacing,metal-spacing); \
 	exit $$status

@@ -8,6 +8,8 @@ hot-clock IR DEF OUT: the top's drop reports with one clock gate of the top at 1
     u_lane0's supply node at 1.1%, each over the clock buffers' 1.44% with its share.
 long-wire SPEF OUT: the stitched SPEF with the first lane output net stretched to 5 kOhm and
     200 fF to ground, and its record of inputs, so that flat timing reads it as current.
+boxes TEXT OUT: a GDS of one cell with the boxes that TEXT lists, a line each as
+    LAYER DATATYPE X1 Y1 X2 Y2 in um; # starts a comment.
 """
 import re
 import shutil
@@ -192,6 +194,25 @@ def stretch(net, resistance, capacitance):
     return net
 
 
+def boxes(source, target):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    cell = layout.create_cell(Path(source).stem)
+    count = 0
+    for line in Path(source).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        layer, datatype = int(words[0]), int(words[1])
+        x1, y1, x2, y2 = (float(word) for word in words[2:6])
+        cell.shapes(layout.layer(layer, datatype)).insert(db.DBox(x1, y1, x2, y2))
+        count += 1
+    layout.write(target)
+    print(f"{target}: {count} boxes")
+
+
 if __name__ == "__main__":
     action, *words = sys.argv[1:]
     Path(words[1]).parent.mkdir(parents=True, exist_ok=True)
@@ -205,5 +226,7 @@ if __name__ == "__main__":
         hot_clock(*words)
     elif action == "long-wire":
         long_wire(*words)
+    elif action == "boxes":
+        boxes(*words)
     else:
         sys.exit(__doc__)
