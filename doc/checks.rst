@@ -64,6 +64,12 @@ includes. Outputs and logs go to ``build/checks`` (``CHECK_OUT``).
      - control outputs of the top after reset, in four states
      - no unknown bit
      - the RTL, then the latest netlists of both levels
+   * - ``metal-spacing``
+     - gaps between facing edges on M1, M2 and M3, at every edge, long or
+       short, over each level's whole GDS
+     - no gap under 18 nm; the gaps under the kit's larger spacings at short
+       edges are counted, not judged
+     - final GDS of both levels
    * - release layouts (``layout_hashes.py``)
      - release 1.2's two final DEFs, as make rebuilds them for release 1.3
      - each equal to the release's, byte for byte
@@ -447,6 +453,40 @@ ready and valid outputs are forced low at once. Data outputs (``axi_rdata``,
 ``upd_context``, ``upd_taps``) may stay unknown while their valid is low,
 because the macros power up unknown.
 
+Metal spacing
+-------------
+
+The kit's rules M1.S.1 to M1.S.5, which hold for M2 and M3 as well, ask for
+18 nm between two edges longer than 36 nm (side to side), 25 nm where one edge
+is 36 nm or shorter and the other longer (tip to side), and 27 or 31 nm
+between two short edges (tip to tip). No edge lengths allow less than 18 nm.
+The platform's KLayout deck, which sign-off runs, leaves out every marker of
+these rules that touches an edge of 36 nm or less, and on a large die
+sign-off reads a sample of its windows (180 of the top's 900), so a wire that
+ends 14 nm from the side of a via pad passes it.
+
+``metal_spacing.py`` reads each level's whole final GDS with KLayout's Python
+module, merges M1 (19/0), M2 (20/0) and M3 (30/0), and measures every pair of
+edges that face each other across a gap, with the projection metric: the two
+edges must overlap when projected onto each other, so corner-to-corner gaps
+(M1.S.6, 20 nm) are not measured. An item, one per level and layer, fails on
+any gap under 18 nm and names the first three places. The gaps under the
+short-edge rules' spacings (S.2 to S.5) are counted in ``NOTE`` lines with
+their first places, and not judged: on the layouts of this commit, M3.S.2
+finds 1,140 gaps of 21 nm in the lane and 10,989 in the top (the lane's
+eight times over and the top's own), each between a routed M3 wire and the
+34 nm end of one of the grid's via pads. The router takes only edges under
+25 nm as line ends (the platform's technology file), so it spaces those pads
+as sides, at 18 nm or more. Every gap found, judged or not, is listed in
+``build/checks/metal-spacing/LEVEL_LAYER.txt``. ``make metal-spacing`` takes
+about three minutes, most of it on the top's M1.
+
+On the layouts of commit d80f040, this measure, run as a draft of the script,
+found one gap under 18 nm in either level: 14.0 nm on M3 at (20.817, 354.264) um in the top, between an
+M3 wire of the top that ends at a via and the pad of one of ``u_lane2``'s
+grid vias, which reaches 17 nm past the lane's outline (doc/floorplan.rst,
+Top routing beside the lanes).
+
 Bad inputs
 ----------
 
@@ -498,6 +538,11 @@ Bad inputs
      - the lane's SS view offered as its FF view, against the lane's own FF
        slacks
      - a view far more than 3 ps optimistic
+   * - ``metal-spacing``
+     - ``tests/cases/checks/metal_tip_gap.txt``, drawn into a GDS by
+       ``make_bad.py boxes``: an M3 wire whose end stops 14 nm from the long
+       side of a 90 by 34 nm via pad, and two clean wires each on M1 and M2
+     - one M3 gap of 14.0 nm, under 18 nm
    * - release layouts
      - ``tests/cases/checks/release_layouts_bad.sha256``, release 1.2's
        digests with one digit of the lane's changed

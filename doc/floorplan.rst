@@ -810,6 +810,29 @@ stay as they are. Sign-off's ``[frozen]`` table then holds the placement and
 the clock tree of the release, since a spare flop's clock pin is already on
 the tree.
 
+Top routing beside the lanes
+----------------------------
+
+The lane's grid has a via stack from the M2 rail up to M5 at every strap
+crossing, the rails on the lane's south and north edges included. Those rails
+lie on the outline, half in and half out, and so do the stacks' pads: they
+reach past the outline by 9 nm on M2, 17 nm on M3, 12 nm on M4 and 23 nm on
+M5, at 51 places on each edge's M3 to M5. The lane's abstract ends at the
+outline and shows none of it. The top's router once ended an M3 wire at a via
+14 nm above such an M3 pad of ``u_lane2`` (doc/checks.rst, Metal spacing).
+
+``flow/common/lane_edge_metal.py`` reads the routed lane's GDS and lists
+every shape, or part of one, on M2 to M7 that lies outside the outline: 10 on
+M2 and 51 each on M3, M4 and M5 for the lane of this commit. The top's route
+stage, before global routing, puts an obstruction over each of them in every
+lane, 1,304 in all, so the router keeps each layer's spacing from them as
+from any fixed shape. The lanes are placed unturned, so a shape moves by its
+lane's origin, and the stage fails if a lane is turned. The list is a build
+file whose content is in the route stage's stamp, so the top is routed again
+when the lane's edge metal changes. The obstructions stay in the top's
+databases and DEFs for the ECO stage's routing; the GDS merge does not
+stream them.
+
 Top ECO
 -------
 

@@ -179,6 +179,20 @@ carry the supply over the whole die, so the abstract blocks every metal layer
 over the whole outline. Only the Pad layer above M9 is left, for the bumps and
 their cuts onto the M9 straps. Chip-level wires must go round the block.
 
+Some of the block's metal lies outside the outline, where the abstract shows
+none of it. The rails on the south and north edges, on M1, M2 and M9, reach
+9 nm past it, and the pads of the grid's via stacks on those rails reach
+17 nm on M3, 12 nm on M4 and 23 nm on M5, at 62 places on each of these
+layers, 28 on the south edge and 34 on the north. The north M5 pins reach
+42 nm past the edge and ``core_clk``'s 200 nm, as the abstract shows. The top
+keeps its own wires clear of the same overhang of its lanes with an
+obstruction over each shape (doc/floorplan.rst, Top routing beside the
+lanes). A chip-level wire beside the south or north edge needs the same, or a
+keep-out of 25 nm plus the layer's spacing along those edges.
+``flow/common/lane_edge_metal.py`` lists the shapes from any level's GDS and
+DEF; on the top's GDS of this commit it lists 8 on M2, 62 on M3, 62 on M4 and
+99 on M5, the M5 pins among them.
+
 Clocks
 ------
 
@@ -372,5 +386,10 @@ own clock buffers and gates read 0.88% at 1.25 times.
 Release 1.4 (commit eb9ea3a) has SIGNOFF PASS at both levels in ``signoff
 run --release``, in one ``make signoff`` from an empty build folder, and the
 project's own checks pass on that build (``runs/release_1_4_signoff.rst``).
-The README's table of targets gives the figures, and ``signoff/pending``
-lists every open item (none).
+Since then the top is routed clear of the lanes' metal outside their outline
+(Routing over the block), so the top that make builds and hands off now
+differs from release 1.4's, while the lane is the same. Its whole sign-off
+runs at commit 564c48d give SIGNOFF PASS at both levels
+(``runs/top_lane_edge_metal.rst``), and no release run has been made of it
+yet. The README's table of targets gives that build's figures, and
+``signoff/pending`` lists every open item (none).

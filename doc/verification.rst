@@ -50,6 +50,9 @@ Runs
        6 core cycles after a skipped and after a doubled ``cfg_clk_en``, each
        followed by reads of the reset values and by a W beat that must not
        complete against an AW address taken before the pulse, and
+       ``core_rst_n`` low for half a core cycle at each of eight delays
+       across a skipped and across a doubled ``cfg_clk_en``, with every
+       enable of ``CONTROL`` set, which must read clear after the reset, and
        ``core_rst_n`` low for exactly one core cycle at four placements in
        the cycle, in traffic and during a BIST
    * - ``+test=bist``
@@ -226,6 +229,24 @@ cycle. The top takes the read data on the cfg edge two cycles after
 were all on lane 5. A slip at the command moves that edge one cycle later,
 so the table run now reads one word of every lane that way.
 
+Planted faults
+--------------
+
+Sign-off's ``faults`` check plants each fault that the configuration lists
+in a copy of the project and expects a check that passes on the project to
+fail on the copy. ``signoff/adapt_top.toml`` lists one, the patch
+``tests/cases/faults/core_reset_held.patch``: in ``rtl/top/clock_reset.sv``
+the core reset's status is no longer held until a cfg edge has sampled it
+(``|`` turned to ``&``), and the bench must fail. A core reset from a
+one-cycle pulse lasts three core cycles, which always span a cfg edge, so
+only the half-cycle pulses of the ``resets`` run reach the hold: they give
+the shortest core reset of two cycles, and at one delay after each phase
+change it falls between two cfg edges. With the fault planted the ``resets``
+run fails at delay 4 after the skipped enable and delay 3 after the doubled
+one, with ``CONTROL`` still reading ``0xff``, in the simulator and in
+sign-off's bench (``--only bench,faults`` on the content of commit 6082fda:
+bench 15 of 15 on the project, 14 of 15 on the copy).
+
 Known weaknesses
 ----------------
 
@@ -245,5 +266,9 @@ run within about five cycles of 1 + 10W + 3 would pass. The BIST under
 traffic uses context 30 with ``neg`` 0 only. A zero-delay simulation can't
 show a reset pulse that misses a flop's setup or hold, so the one-cycle core
 reset passes on the old synchronizer too, and only the cfg pulses in the gap
-of a phase change tell the two apart. The TAP captures are tested on rising
+of a phase change tell the two apart. For the same reason the two-cycle core
+reset, which a one-cycle pulse gives in silicon when the synchronizer's first
+plain flop resolves the fall late, is reached only with a pulse shorter than
+the interface's one-cycle minimum, which the synchronizer's cleared pair
+catches all the same (doc/integration.rst, Release 1.4). The TAP captures are tested on rising
 TCK edges 0 to 5 at the bench's 20 ns TCK and one fault location.

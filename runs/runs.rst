@@ -436,3 +436,11 @@ Runs
      - none at the top's global route before or after repair, no seed
      - 0 on 36 and 180 windows, 0 router violations
      - 89,066 die; lane 33.1 mW, top 280.6 mW; drop 1.53% at 1.25 times at the worst lane clock buffer, both levels
+   * - top routed clear of the lanes' edge metal, both levels signed off (commit 564c48d, runs/top_lane_edge_metal.rst)
+     - top route, ECO and final stages again with 1,304 obstructions over the lanes' metal outside their outline; one ``make signoff`` with ``--record``: SIGNOFF PASS at both levels, ``faults`` 1 of 1, every own check passes, ``metal-spacing`` among them; 57 minutes
+     - lane +20.3, top +27.6 (SS); flat +25.6
+     - 0
+     - lane +8.8, top +13.2 (FF); flat FF +10.5
+     - none at the top's global route before or after repair, no seed
+     - 0 on 36 and 180 windows, 0 router violations; no M1 to M3 gap under 18 nm over either whole GDS
+     - 89,066 die; top 280.6 mW, 43,420 instances with 422 spares; drop 1.52% at 1.25 times at the worst lane clock buffer, both levels
