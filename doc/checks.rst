@@ -481,11 +481,11 @@ as sides, at 18 nm or more. Every gap found, judged or not, is listed in
 ``build/checks/metal-spacing/LEVEL_LAYER.txt``. ``make metal-spacing`` takes
 about three minutes, most of it on the top's M1.
 
-On the layouts of commit d80f040, this measure, run as a draft of the script,
-found one gap under 18 nm in either level: 14.0 nm on M3 at (20.817, 354.264) um in the top, between an
-M3 wire of the top that ends at a via and the pad of one of ``u_lane2``'s
-grid vias, which reaches 17 nm past the lane's outline (doc/floorplan.rst,
-Top routing beside the lanes).
+On the layouts of commit d80f040, this measure, run as a draft of the
+script, found one gap under 18 nm in either level: 14.0 nm on M3 at
+(20.817, 354.264) um in the top, between an M3 wire of the top that ends at a
+via and the pad of one of ``u_lane2``'s grid vias, which reaches 17 nm past
+the lane's outline (doc/floorplan.rst, Top routing beside the lanes).
 
 Bad inputs
 ----------

@@ -190,8 +190,8 @@ obstruction over each shape (doc/floorplan.rst, Top routing beside the
 lanes). A chip-level wire beside the south or north edge needs the same, or a
 keep-out of 25 nm plus the layer's spacing along those edges.
 ``flow/common/lane_edge_metal.py`` lists the shapes from any level's GDS and
-DEF; on the top's GDS of this commit it lists 8 on M2, 62 on M3, 62 on M4 and
-99 on M5, the M5 pins among them.
+DEF; on the top's GDS built at commit 564c48d it lists 8 on M2, 62 on M3,
+62 on M4 and 99 on M5, the M5 pins among them.
 
 Clocks
 ------

@@ -270,5 +270,6 @@ of a phase change tell the two apart. For the same reason the two-cycle core
 reset, which a one-cycle pulse gives in silicon when the synchronizer's first
 plain flop resolves the fall late, is reached only with a pulse shorter than
 the interface's one-cycle minimum, which the synchronizer's cleared pair
-catches all the same (doc/integration.rst, Release 1.4). The TAP captures are tested on rising
-TCK edges 0 to 5 at the bench's 20 ns TCK and one fault location.
+catches all the same (doc/integration.rst, Release 1.4). The TAP captures
+are tested on rising TCK edges 0 to 5 at the bench's 20 ns TCK and one fault
+location.

@@ -12,8 +12,9 @@ the channel above ``u_lane2`` and ended at a via (its M3 pad from y =
 (354.223 to 354.257 um), which reaches 17 nm past the lane's north edge at
 354.240 um. The wire's end is 18 nm wide and the pad's side 90 nm long, a
 tip-to-side gap, so sign-off's deck, which drops markers at edges of 36 nm or
-less, passed it. The top's sign-off at seed 15 draws a window over that place
-(``signoff run signoff/adapt_top.toml --only drc --seed 15``) and still passed:
+less, passed it. The top's DRC with the draw of seed 15, whose windows are
+meant to cover that place, passed as well; this run did not confirm which
+window held it (``signoff run signoff/adapt_top.toml --only drc --seed 15``):
 
 .. code-block:: text
 
