@@ -236,16 +236,35 @@ Sign-off's ``faults`` check plants each fault that the configuration lists
 in a copy of the project and expects a check that passes on the project to
 fail on the copy. ``signoff/adapt_top.toml`` lists one, the patch
 ``tests/cases/faults/core_reset_held.patch``: in ``rtl/top/clock_reset.sv``
-the core reset's status is no longer held until a cfg edge has sampled it
-(``|`` turned to ``&``), and the bench must fail. A core reset from a
-one-cycle pulse lasts three core cycles, which always span a cfg edge, so
-only the half-cycle pulses of the ``resets`` run reach the hold: they give
-the shortest core reset of two cycles, and at one delay after each phase
-change it falls between two cfg edges. With the fault planted the ``resets``
-run fails at delay 4 after the skipped enable and delay 3 after the doubled
-one, with ``CONTROL`` still reading ``0xff``, in the simulator and in
-sign-off's bench (``--only bench,faults`` on the content of commit 6082fda:
-bench 15 of 15 on the project, 14 of 15 on the copy).
+the core reset's status, as the cfg side samples it, is no longer held until
+a cfg edge has sampled it (``|`` turned to ``&``), and the bench must fail.
+
+The hold serves two cases. The first is the shortest core reset, two core
+cycles, which can fall in the gap of three core cycles that a phase change
+leaves between two cfg edges. The second follows a core reset of any length
+whose release falls on a core edge that is not a cfg edge: the hold keeps
+the status set up to the next cfg edge, at which the lanes leave reset, as
+the Responses table of doc/interface.rst (AXI4-Lite slave) requires. The
+fault therefore shows at the ports with a pulse of legal length and
+``cfg_clk_en`` steady. With ``core_rst_n`` low for 19 core cycles and rising
+300 ps after core edge R, and cfg edges on R + 4 and R + 6, the top's core
+reset releases on edge R + 5 and the lanes leave reset on edge R + 6. A
+read of ``STATUS`` accepted at cfg edge R + 4 takes its data at cfg edge
+R + 6 and returns ``0x0000_0000`` under the fault instead of
+``0x0000_0001``. An access to a table, statistics, schedule or BIST register
+at that cfg edge likewise completes with OKAY instead of SLVERR.
+
+The bench catches the fault only in the first case, with the half-cycle
+pulses of the ``resets`` run: they give the shortest core reset, and at one
+delay after each phase change it falls between two cfg edges. With the fault
+planted the ``resets`` run fails at delay 4 after the skipped enable and
+delay 3 after the doubled one, with ``CONTROL`` still reading ``0xff``, in
+the simulator and in sign-off's bench (``--only bench,faults`` on the
+content of commit 6082fda: bench 15 of 15 on the project, 14 of 15 on the
+copy). With the fault planted in the content of commit d646b70, the
+simulator's ``resets`` run reports these two errors and no other. In the
+sign-off run above the other 14 runs pass, so no check of the bench tells
+the second case apart.
 
 Known weaknesses
 ----------------
