@@ -254,14 +254,13 @@ R + 6 and returns ``0x0000_0000`` under the fault instead of
 ``0x0000_0001``. An access to a table, statistics, schedule or BIST register
 at that cfg edge likewise completes with OKAY instead of SLVERR.
 
-The bench catches the fault only in the first case, with the half-cycle
-pulses of the ``resets`` run: they give the shortest core reset, and at one
-delay after each phase change it falls between two cfg edges. With the fault
-planted the ``resets`` run fails at delay 4 after the skipped enable and
-delay 3 after the doubled one, with ``CONTROL`` still reading ``0xff``, in
-the simulator and in sign-off's bench (``--only bench,faults`` on the
-content of commit 6082fda: bench 15 of 15 on the project, 14 of 15 on the
-copy). With the fault planted in the content of commit d646b70, the
+The bench catches the fault only in the first case, which the half-cycle
+pulses of the ``resets`` run reach at one delay after each phase change.
+With the fault planted the ``resets`` run fails at delay 4 after the skipped
+enable and delay 3 after the doubled one, with ``CONTROL`` still reading
+``0xff``, in the simulator and in sign-off's bench (``--only bench,faults``
+on the content of commit 6082fda: bench 15 of 15 on the project, 14 of 15 on
+the copy). With the fault planted in the content of commit d646b70, the
 simulator's ``resets`` run reports these two errors and no other. In the
 sign-off run above the other 14 runs pass, so no check of the bench tells
 the second case apart.
